@@ -1,0 +1,337 @@
+.. ====================================================================
+.. interface.rst
+.. Ports, formats and registers of the engine
+.. ====================================================================
+
+=====================================
+Thornbill-CPART Interface Description
+=====================================
+
+The engine ``cpart`` partitions database columns for hash joins. Column
+pages enter on a 256-bit valid/ready stream, eight tiles turn each value
+into a record in one of ``NUM_PARTITIONS`` partitions, and full 64-byte
+lines of packed records leave on a 512-bit valid/ready stream. This
+document gives everything that can be seen at the ports and registers,
+in enough detail to verify the engine from it.
+
+1 Ports
+=======
+
+The top-level ports are listed in the following table. Every input except
+``reg_*`` and ``reg_rst_n`` is sampled on the rising edge of ``clk``.
+
+=================  =====  =====  ===============================================
+Port               Dir    Width  Function
+=================  =====  =====  ===============================================
+``clk``            in     1      core clock, 1.1 GHz
+``rst_n``          in     1      core reset, synchronous, active low
+``col_valid``      in     1      column beat valid
+``col_ready``      out    1      column beat accepted when both are high
+``col_first``      in     1      first beat of a page; ``col_desc`` is valid
+``col_last``       in     1      last beat of a page
+``col_desc``       in     64     page descriptor (section 2.1)
+``col_data``       in     256    page data (section 2.2)
+``line_valid``     out    1      line valid
+``line_ready``     in     1      line accepted when both are high
+``line_tile``      out    3      tile that made the line
+``line_part``      out    5      partition of the line
+``line_bits``      out    10     valid bits of the line, 512 or a closing line
+``line_data``      out    512    packed records (section 3)
+``reg_clk``        in     1      register port clock, 250 MHz
+``reg_rst_n``      in     1      register port reset, synchronous to ``reg_clk``
+``reg_req``        in     1      register request, four-phase
+``reg_ack``        out    1      register acknowledge
+``reg_write``      in     1      1 for a write, 0 for a read
+``reg_addr``       in     12     byte address, bits [1:0] ignored
+``reg_wdata``      in     32     write data
+``reg_rdata``      out    32     read data, valid while ``reg_ack`` is high
+``scan_en``        in     1      scan shift enable, 0 in functional mode
+``scan_in``        in     40     scan chain inputs
+``scan_out``       out    40     scan chain outputs
+=================  =====  =====  ===============================================
+
+1.1 Column port
+---------------
+
+A beat transfers at a rising edge of ``clk`` where ``col_valid`` and
+``col_ready`` are both high. The source holds a beat and its flags stable
+while ``col_valid`` is high and ``col_ready`` is low. ``col_desc`` is read
+only on a beat with ``col_first``. A page runs from a beat with
+``col_first`` to the next beat with ``col_last``, and a one-beat page has
+both flags.
+
+1.2 Line port
+-------------
+
+A line transfers at a rising edge of ``clk`` where ``line_valid`` and
+``line_ready`` are both high. Once ``line_valid`` is high, the line and its
+tags stay stable until the line transfers. ``line_ready`` is used in the
+same cycle, with the output delay of the specification.
+
+1.3 Register port
+-----------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four until ``reg_ack`` rises.
+2. The engine performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the edge on which ``reg_ack`` rises until
+   ``reg_ack`` falls.
+3. The host lowers ``reg_req``.
+4. The engine lowers ``reg_ack``. The host may raise ``reg_req`` again only
+   after it has seen ``reg_ack`` low.
+
+Every access takes effect exactly once, between the rise of ``reg_req`` and
+the rise of ``reg_ack``. With both clocks running and no reset active,
+``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req`` and falls within
+8 cycles of the fall of ``reg_req``.
+
+2 Pages
+=======
+
+2.1 Descriptor
+--------------
+
+The descriptor on the first beat of a page has the following fields.
+
+=========  ============  ============================================================
+Bits       Field         Meaning
+=========  ============  ============================================================
+[2:0]      ``kind``      0 dictionary load, 1 dictionary codes, 2 plain integers,
+                         3 flush, 4 to 7 reserved
+[7:3]      reserved      ignored
+[12:8]     ``width_m1``  value width minus one, 0 to 31 (kinds 1 and 2)
+[15:13]    reserved      ignored
+[31:16]    ``count``     number of values (kinds 1 and 2) or entries (kind 0)
+[63:32]    ``first``     row number of the first value (kinds 1 and 2), or
+                         dictionary index of the first entry (kind 0)
+=========  ============  ============================================================
+
+A page of a reserved kind is accepted beat by beat and discarded whole,
+and sets ``STATUS.kind_error``.
+
+2.2 Data layout
+---------------
+
+The beats of a page are taken as one bit string, beat 0 in bits 0 to 255,
+beat 1 in bits 256 to 511 and so on. Value ``i`` of a page of width ``w``
+(``w = width_m1 + 1``) occupies bits ``i*w`` to ``i*w + w - 1`` of that
+string, least significant bit first, so a value can straddle two beats.
+Entry ``i`` of a dictionary load page occupies bits ``64*i`` to
+``64*i + 63``, four entries to a beat.
+
+A page is expected to have ``B`` beats:
+
+==================  =======================================
+Kind                ``B``
+==================  =======================================
+0 dictionary load   ``max(1, ceil(count / 4))``
+1, 2 data           ``max(1, ceil(count * w / 256))``
+3 flush             1
+==================  =======================================
+
+A page always ends on the beat that carries ``col_last``. If that beat is
+not beat ``B - 1``, ``STATUS.length_error`` is set. Values or entries that
+lie beyond ``count`` are dropped, and values that ``count`` promises beyond
+the last beat are not produced. The next page starts normally.
+
+2.3 Dictionary load (kind 0)
+----------------------------
+
+Entry ``i`` of the page is written to dictionary index ``first + i`` in
+every tile. Entries whose index is 512 or more are dropped. The dictionary
+size becomes ``min(512, first + count)`` for every value that follows the
+load in the stream. Entries that have not been written since the last
+core reset hold undefined values. After a core reset the dictionary size
+is 0.
+
+2.4 Dictionary codes (kind 1) and plain integers (kind 2)
+---------------------------------------------------------
+
+Each value ``v`` (``w`` bits, zero-extended) with row number
+``row = first + i`` (modulo 2\ :sup:`32`) becomes one record:
+
+========  ===================================================
+Item      Definition
+========  ===================================================
+key       kind 1: dictionary entry ``v``; kind 2: ``v`` zero-extended to 64 bits
+code      ``v`` modulo 2\ :sup:`code_bits`
+offset    ``row`` modulo 2\ :sup:`row_bits`
+record    ``code + offset * 2``\ :sup:`code_bits`, ``code_bits + row_bits`` bits wide
+hash      CRC-32C of the key from the seed (section 2.5)
+part      ``(hash * NUM_PARTITIONS) >> 32``
+========  ===================================================
+
+A kind 1 value at or above the dictionary size sets ``STATUS.code_error``,
+and its record is dropped. ``code_bits``, ``row_bits`` and the seed are
+those in force for the page (section 4.3).
+
+2.5 Hash
+--------
+
+The hash is the reflected CRC-32C of the 64 key bits, started from the
+32-bit seed, with no final inversion. In pseudocode, with ``>>`` a logical
+shift:
+
+.. code-block:: text
+
+   crc = seed
+   for i in 0 .. 63:
+       feedback = (crc & 1) ^ ((key >> i) & 1)
+       crc = crc >> 1
+       if feedback:
+           crc = crc ^ 0x82F63B78
+   hash = crc
+
+2.6 Flush (kind 3)
+------------------
+
+A flush reaches every tile in stream order. Each tile then sends exactly
+one closing line for every partition, with ``line_bits`` from 0 to 511,
+holding the partition's records that are not yet in a sent line. A
+partition that is empty, or whose last line was full, sends a closing line
+with ``line_bits`` equal to 0. The flush clears every bit cursor. For each
+tile and partition, the closing line follows every line of records from
+before the flush and precedes every line of records from after it.
+
+3 Lines
+=======
+
+Each tile keeps one bit string for each partition. Records are appended
+to it in the order in which the tile takes their values, each record
+least significant bit first. The string is cut into 512-bit lines:
+bit ``j`` of a line is ``line_data[j]``, so word ``k`` of the line is
+``line_data[64*k+63 : 64*k]``. A full line has ``line_bits`` equal to 512.
+A closing line has ``line_bits`` below 512, and the bits at and above
+``line_bits`` are undefined.
+
+``line_tile`` names the tile (0 to 3 the north row, 4 to 7 the south row,
+each row numbered west to east) and ``line_part`` the partition. Lines of
+one tile and partition leave in the order in which they were filled.
+Lines of different tiles or partitions may leave in any order.
+
+A data page goes whole to one tile. Which tile takes a page depends on
+timing and is not specified. Within one tile, pages are taken in stream
+order, so the row offsets of one tile and partition rise between flushes
+as long as the pages' row numbers rise.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+Registers are 32 bits wide. A read of an address that is not listed
+returns 0, and a write to it is ignored.
+
+=======  ===============  ======  =============  =====================================
+Offset   Name             Access  Reset          Contents
+=======  ===============  ======  =============  =====================================
+0x000    ``ID``           RO      see 4.2        engine identification
+0x004    ``CONFIG``       RW      0x0000_1010    record fields (4.3)
+0x008    ``SEED``         RW      0xFFFF_FFFF    CRC-32C seed
+0x00C    ``STATUS``       RW1C    0x0000_0000    sticky error flags (4.4)
+0x010    ``PAGE_COUNT``   RO/WC   0              pages accepted at the column port
+0x014    ``BEAT_COUNT``   RO/WC   0              beats accepted at the column port
+0x018    ``LINE_COUNT``   RO/WC   0              lines sent at the line port
+=======  ===============  ======  =============  =====================================
+
+RW1C bits are cleared by writing 1. A write of any value to a WC counter
+clears it. Counters count modulo 2\ :sup:`32`.
+
+4.2 ID
+------
+
+=======  ===========================
+Bits     Contents
+=======  ===========================
+[7:0]    number of tiles, 8
+[15:8]   ``NUM_PARTITIONS``
+[31:16]  0x4350
+=======  ===========================
+
+4.3 CONFIG and SEED
+-------------------
+
+=======  ==============  =====  ============================================
+Bits     Field           Reset  Meaning
+=======  ==============  =====  ============================================
+[5:0]    ``code_bits``   16     width of the code in a record, 0 to 32
+[13:8]   ``row_bits``    16     width of the row offset in a record, 0 to 32
+=======  ==============  =====  ============================================
+
+A write of ``CONFIG`` whose ``code_bits`` or ``row_bits`` exceeds 32, or
+whose sum lies outside 1 to 48, is not taken and sets
+``STATUS.config_error``. Reads return the values last taken.
+
+Writes of ``CONFIG`` and ``SEED`` take effect at a page boundary of the
+column stream. Every data page whose first beat is accepted after the
+write's ``reg_ack`` has risen uses the new values. A page accepted earlier
+may use the old or the new values, and once a page uses the new values,
+every page accepted after it does too. Every record of one page uses one
+set of values.
+
+4.4 STATUS
+----------
+
+=====  ==================  ====================================================
+Bit    Field               Set by
+=====  ==================  ====================================================
+0      ``code_error``      a dictionary code at or above the dictionary size
+1      ``length_error``    a page whose last flag is not on its expected beat
+2      ``kind_error``      a page of a reserved kind
+3      ``config_error``    a ``CONFIG`` write that was not taken
+8      ``config_pending``  read only: a taken write has not reached the tiles
+=====  ==================  ====================================================
+
+5 Resets
+========
+
+Both resets are synchronous and active low, and are specified by the
+edges of their own clock at which they are sampled.
+
+5.1 Core reset
+--------------
+
+``rst_n`` must be held low for at least 16 rising edges of ``clk``. Let
+edge 0 be the first edge at which it is sampled low.
+
+- ``col_ready`` and ``line_valid`` are low from edge 0 onwards. A beat or
+  line that transferred at edge 0 or earlier and was not yet delivered is
+  lost, like every page, record and line held in the engine.
+- The configuration, status and counters return to their reset values.
+  The dictionary size becomes 0. Dictionary contents are not cleared.
+- A register request that is pending is not acknowledged while ``rst_n``
+  is low. It completes after the reset, on the reset register values. A
+  request already acknowledged completes normally.
+- ``col_ready`` rises no later than 16 edges after the last edge at which
+  ``rst_n`` is sampled low.
+- After the reset, beats are accepted and discarded until a beat with
+  ``col_first``, so a source that continues an interrupted page loses
+  only the rest of that page.
+
+5.2 Register port reset
+-----------------------
+
+``reg_rst_n`` must be held low for at least 8 rising edges of ``reg_clk``.
+``reg_ack`` is low from the first edge at which it is sampled low. A
+transfer that the host started before the reset may or may not have taken
+effect. After the reset the port is idle, and the core side is not
+affected: traffic on the column and line ports goes on.
+
+5.3 Both resets
+---------------
+
+The two resets may be applied together or overlap in any way. The port
+returns to the idle state once both have been held for their minimum
+lengths.
+
+6 Performance
+=============
+
+With ``line_ready`` held high, the engine takes one value per tile per
+cycle, eight values per cycle in all, on data pages of 1 to 8 beats. A
+page of more than 10 beats is legal. It waits for an empty tile and holds
+the column stream while that tile drains, because a page is steered whole
+and a tile buffers at most 10 beats.

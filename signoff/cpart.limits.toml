@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# cpart.limits.toml
+# Engine top sign-off limits from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 32000                     # ceiling, twice the top's own 16,000-cell estimate
+
+# ---------------------------- corners -----------------------------
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# ----------------------------- clocks -----------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["func"]
+period_ns      = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ----------------------------- ports ------------------------------
+
+# Column input
+[[timing.port]]
+name      = ["col_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.591]
+output_ns = [0.0, 0.591]
+
+# Line output
+[[timing.port]]
+name      = ["line_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+# Register port, on reg_clk
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Reset and scan ports, and every port in shift
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Drive and load
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------ power and layers ------------------------
+
+# The top takes 2.0% of the 3% IR limit and each tile 1.0%, because their drops add.
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# ---------------------------- throughput ---------------------------
+
+# Eight values per cycle, measured by the sustained workload run
+[[goal]]
+figure = "bench_values_per_cycle"
+min    = 7.6
