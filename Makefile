@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# Makefile
+# Synthesis, checks and layout of the engine
+# ------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+BUILD        := build
+BUILD_REAL   := $(shell mkdir -p "$$(readlink -f $(BUILD))" && readlink -f $(BUILD))
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM         := $(PLATFORM_DIR)/lib/NLDM
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+RTL          := $(sort $(wildcard rtl/*.sv))
+DONT_USE     := flow/dont_use.tcl
+
+# Libraries of the equivalence proof, as synthesis reads them
+EQUIV_LIBS := $(foreach vt,LVT SLVT, \
+                $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+              $(NLDM)/fakeram_256x64.lib
+
+.PHONY: synth synth-tile synth-top synth-tile-trial equiv-tile kit-update kit-check \
+        vt-report cell-report bench bench-top bench-tile early early-tile early-top ci \
+        equiv-tile-placed FORCE
+
+# ----------------------------- stamps -----------------------------
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when
+# that hash changes, so a stage redoes on content and never on dates.
+# Arguments: input files, then words such as tool versions and options.
+define stamp
+	@set -e; mkdir -p $(@D); \
+	{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# ------------------------------ tile ------------------------------
+
+TILE_SYNTH_DIR    := $(BUILD)/cpart_tile
+TILE_SYNTH_INPUTS := $(RTL) constraints/cpart_tile_func.sdc $(SYNTH_SCRIPT) $(DONT_USE) tools/tools.mk
+
+# NUM_PARTITIONS is left to the RTL unless given
+TILE_SYNTH_WORDS  := $(SYNTH_VERSION) $(if $(NUM_PARTITIONS),NUM_PARTITIONS=$(NUM_PARTITIONS))
+
+$(TILE_SYNTH_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_WORDS))
+
+$(TILE_SYNTH_DIR)/synth.v: $(TILE_SYNTH_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/synth_reports $@
+	$(call synth_run,cpart_tile,$(@D),$(if $(NUM_PARTITIONS),NUM_PARTITIONS=$(NUM_PARTITIONS))) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(@D)/synth_reports/vt_share.txt
+
+synth-tile: $(TILE_SYNTH_DIR)/synth.v
+
+# Size trials at another partition count, each in a folder of its own
+TRIAL_DIR := $(BUILD)/trials/cpart_tile_np$(NUM_PARTITIONS)
+
+synth-tile-trial:
+	@test -n "$(NUM_PARTITIONS)" || { echo "give NUM_PARTITIONS=N"; exit 1; }
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	$(call synth_run,cpart_tile,$(TRIAL_DIR),NUM_PARTITIONS=$(NUM_PARTITIONS)) \
+	    > $(TRIAL_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $(TRIAL_DIR)/synth.v | tee $(TRIAL_DIR)/synth_reports/vt_share.txt
+
+# ------------------------------ top -------------------------------
+
+# The top takes the tile's slow timing view and abstract once the tile
+# layout has written them, and a black box with the RTL's ports before.
+TOP_SYNTH_DIR    := $(BUILD)/cpart
+TILE_LIB         ?= $(BUILD)/cpart_tile/abstract/cpart_tile_SS.lib
+TILE_LEF         ?= $(BUILD)/cpart_tile/abstract/cpart_tile.lef
+TOP_TILE_VIEWS   := $(wildcard $(TILE_LIB) $(TILE_LEF))
+TOP_SYNTH_INPUTS := $(RTL) constraints/cpart_func.sdc $(SYNTH_SCRIPT) $(DONT_USE) tools/tools.mk $(TOP_TILE_VIEWS)
+
+$(TOP_SYNTH_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_VERSION) $(TOP_TILE_VIEWS))
+
+$(TOP_SYNTH_DIR)/synth.v: $(TOP_SYNTH_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/synth_reports $@
+	$(call synth_run,cpart,$(@D),tile_lib=$(TILE_LIB) tile_lef=$(TILE_LEF)) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(@D)/synth_reports/vt_share.txt
+
+synth-top: $(TOP_SYNTH_DIR)/synth.v
+
+synth: synth-tile synth-top
+
+# -------------------------- equivalence ---------------------------
+
+# The proof runs in the real folder behind build/, with its inputs one
+# folder below. Scan outputs are compared in neither design, and the
+# placed netlist is proved by giving its path as EQUIV_NETLIST.
+EQUIV_NETLIST ?= $(TILE_SYNTH_DIR)/synth.v
+EQUIV_DIR     := $(BUILD_REAL)/cpart_tile/equiv_$(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_INPUTS  := $(RTL) $(EQUIV_NETLIST) $(EQUIV_JOB) tools/tools.mk scripts/remove_ports.py
+
+$(EQUIV_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(SYNTH_VERSION) $(EQUIV_VERSION) $(NUM_PARTITIONS))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.stamp $(EQUIV_NETLIST)
+	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $@
+	mkdir -p $(@D)/in
+	$(call equiv_reference,cpart_tile,$(EQUIV_LIBS),$(@D)/in/ref.v,$(equiv_library) \
+	    $(call equiv_parameter,$(NUM_PARTITIONS)),rtl/cpart_tile.sv) > $(@D)/reference.log 2>&1
+	$(PYTHON) scripts/remove_ports.py $(EQUIV_NETLIST) $(@D)/in/net.v scan_out
+	cp -r $(TILE_SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equiv_job,$(EQUIV_JOB),$(@D),$(NLDM))
+	$(call equiv_run,$(@D)) > $(@D)/run.log 2>&1 || { tail -5 $(@D)/run.log; exit 1; }
+	tail -1 $(@D)/run.log > $@
+
+equiv-tile: $(EQUIV_DIR)/equivalent
+	@cat $<
+
+# Netlist of the placed tile, written from its DEF
+NETLIST_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(TILE_SYNTH_DIR)/3_place_netlist.stamp: FORCE $(TILE_SYNTH_DIR)/3_place.def
+	$(call stamp,$(TILE_SYNTH_DIR)/3_place.def scripts/def_to_verilog.tcl,$(PNR_VERSION))
+
+$(TILE_SYNTH_DIR)/3_place.v: $(TILE_SYNTH_DIR)/3_place_netlist.stamp
+	rm -f $@
+	NETLIST_LEFS="$(NETLIST_LEFS)" NETLIST_DEF=$(TILE_SYNTH_DIR)/3_place.def NETLIST_V=$@ \
+	    $(call pnr_script,4,scripts/def_to_verilog.tcl) > $@.log 2>&1 \
+	    || { tail -5 $@.log; exit 1; }
+	test -s $@
+
+equiv-tile-placed: $(TILE_SYNTH_DIR)/3_place.v
+	$(MAKE) --no-print-directory equiv-tile EQUIV_NETLIST=$(TILE_SYNTH_DIR)/3_place.v
+
+# --------------------------- kit update ---------------------------
+
+KIT_DIR    := $(BUILD)/kit_update
+KIT_INPUTS := scripts/kit_update.py $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
+              $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(KIT_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(KIT_INPUTS),)
+
+$(KIT_DIR)/check.txt: $(KIT_DIR)/inputs.stamp
+	rm -f $@
+	$(PYTHON) scripts/kit_update.py derive --platform $(PLATFORM_DIR) --out $(KIT_DIR) > $@.new
+	mv $@.new $@
+
+kit-update: $(KIT_DIR)/check.txt
+	@cat $<
+
+kit-check: $(KIT_DIR)/check.txt
+	$(PYTHON) scripts/kit_update.py check --platform $(PLATFORM_DIR) --out $(KIT_DIR)
+
+# ---------------------------- reports -----------------------------
+
+vt-report: $(TILE_SYNTH_DIR)/synth.v $(TOP_SYNTH_DIR)/synth.v
+	$(PYTHON) scripts/vt_share.py $(TILE_SYNTH_DIR)/synth.v --max-slvt 32
+	$(PYTHON) scripts/vt_share.py $(TOP_SYNTH_DIR)/synth.v --max-slvt 32
+
+cell-report: $(TILE_SYNTH_DIR)/synth.v $(TOP_SYNTH_DIR)/synth.v
+	$(PYTHON) scripts/module_cells.py $(TILE_SYNTH_DIR)/synth_hier.v
+	$(PYTHON) scripts/module_cells.py $(TOP_SYNTH_DIR)/synth.v
+
+# ----------------------------- bench ------------------------------
+
+bench: bench-top bench-tile
+
+bench-top:
+	signoff run signoff/cpart.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+
+bench-tile:
+	signoff run signoff/cpart_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench-tile
+
+# ------------------------- early sign-off -------------------------
+
+# Constraints of each level against its limits, on the synthesized
+# netlist until the layout includes name a placed DEF
+TILE_EARLY_DESIGN ?= $(TILE_SYNTH_DIR)/synth.v
+TOP_EARLY_DESIGN  ?= $(TOP_SYNTH_DIR)/synth.v
+
+early: early-tile early-top
+
+early-tile: $(TILE_EARLY_DESIGN)
+	signoff run signoff/cpart_tile.toml --early $(TILE_EARLY_DESIGN) -j 4
+
+early-top: $(TOP_EARLY_DESIGN)
+	signoff run signoff/cpart.toml --early $(TOP_EARLY_DESIGN) -j 4
+
+# ------------------------------- CI -------------------------------
+
+# The layout includes add their own stages as further prerequisites
+ci: bench synth equiv-tile equiv-tile-placed kit-check vt-report early
+
+# ----------------------------- layout -----------------------------
+
+-include flow/tile/tile.mk
+-include flow/top/top.mk
