@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# config.mk
+# Layout settings for the cpart_tile block
+# ------------------------------------------------------------------
+
+export TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR   := $(abspath $(TILE_FLOW_DIR)/../..)
+export TILE_BUILD ?= $(PROJECT_DIR)/build/cpart_tile
+
+# ---------------------------- design ------------------------------
+
+export DESIGN_NAME         = cpart_tile
+export DESIGN_NICKNAME     = cpart_tile
+export PLATFORM            = asap7
+export ASAP7_USE_VT        = LVT SLVT
+
+export SYNTH_NETLIST_FILES ?= $(TILE_BUILD)/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/cpart_tile_func.sdc
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The SRAM has one typical view, so it is read at both corners and
+# derated in the SDC.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES       = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's list bars the scan flops and clock gates, and the
+# synthesized netlist already holds both, so the project's own list
+# replaces it. DFFHQx4 stays barred because it has no scan twin.
+DONT_USE_FILE ?= $(PROJECT_DIR)/flow/dont_use.tcl
+ifeq ($(wildcard $(DONT_USE_FILE)),)
+  $(error $(DONT_USE_FILE) is missing)
+endif
+override export DONT_USE_CELLS := $(shell echo 'source $(DONT_USE_FILE); puts $$dont_use' | tclsh)
+
+# --------------------------- floorplan ----------------------------
+
+# Outline from the first synthesis at 16 partitions. Standard cells take
+# 3,602 um2 once the flops are scan flops (3,031 um2 as synthesized), the
+# four SRAMs 2,809 um2 and the taps 52 um2, so 53% needs a core of
+# (3,602 + 2,809 + 52) / 0.53 = 12,190 um2. At about 1.6:1 that rounds to
+# 2,598 sites by 320 rows (140.29 x 86.40 um, 53.3%). The pin edge keeps
+# 2.16 um free for the pins' escapes and the other edges 1.08 um. 320 rows
+# put the core's north edge on the 0.048 um grid, so the SRAMs, flush
+# with it, have every pin on an M4 track.
+export DIE_AREA            = 0 0 142.452 89.64
+export CORE_AREA           = 1.08 2.16 141.372 88.56
+export PLACE_SITE          = asap7sc7p5t
+
+export POST_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export TAPCELL_TCL         = $(TILE_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TILE_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Logic channel between the two SRAMs of a pair, in microns. With the
+# halos its rows are 16 um wide, clear of the 14 um under which a row
+# beside a macro gets no tap.
+export TILE_SRAM_CHANNEL   = 20.0
+
+# ---------------------------- scan --------------------------------
+
+export SCAN_CHAINS         = 0:clk 1:clk 2:clk 3:clk
+export SCAN_REPORT         = $(TILE_BUILD)/scan_chains.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# --------------------------- placement ----------------------------
+
+# Port buffers are LVT like the logic. The smallest buffer, which the
+# flow takes by default, is an SLVT delay cell.
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export POST_DETAIL_PLACE_TCL  = $(TILE_FLOW_DIR)/place_report.tcl

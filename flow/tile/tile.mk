@@ -1,0 +1,164 @@
+# ------------------------------------------------------------------
+# tile.mk
+# Tile layout stages, views and checks
+# ------------------------------------------------------------------
+
+.PHONY: tile-floorplan tile-place tile-abstract tile-whatif tile-check tile-picture
+
+TILE_FLOW          := flow/tile
+TILE_OUT           := $(BUILD)/cpart_tile
+TILE_OUT_REAL      := $(BUILD_REAL)/cpart_tile
+TILE_WORK          := $(TILE_OUT_REAL)/flow
+TILE_RESULTS       := $(TILE_WORK)/results/asap7/cpart_tile/base
+TILE_LOGS          := $(TILE_OUT)/logs
+TILE_SDC           := constraints/cpart_tile_func.sdc
+TILE_THREADS       ?= 4
+TILE_PLACE_THREADS ?= 8
+
+# The stock flow, with the tile's settings and this build folder
+tile_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+              WORK_HOME=$(TILE_WORK) TILE_BUILD=$(TILE_OUT_REAL) NUM_CORES=$(1) $(2)
+
+# A script of our own in the flow's environment: script, output, flow
+# variables, environment. The flow's run target hides the exit status,
+# so the recipe checks that the output was made.
+tile_run = rm -f $(2) && $(4) $(call tile_flow,$(TILE_THREADS),run RUN_SCRIPT=$(abspath $(1)) \
+             RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) $(3)) > $(TILE_LOGS)/$(notdir $(2)).log 2>&1; \
+           test -s $(2) || { tail -20 $(TILE_LOGS)/$(notdir $(2)).log; exit 1; }
+
+# Settings of one stage: the named sections of config.mk
+tile_sections = awk '/^\# -+ ($(1)) -+$$/ {on = 1; next} /^\# -+ [a-z ]+ -+$$/ {on = 0} on' \
+                  $(TILE_FLOW)/config.mk
+
+# Like the Makefile's stamps, with a command that prints the words
+define tile_stamp
+	@set -e; mkdir -p $(@D) $(TILE_LOGS); \
+	{ sha256sum $(1); $(2); } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+tile_def = DEF_SOURCE=$(TILE_RESULTS)/$(1).odb DEF_TARGET=$(TILE_OUT_REAL)/$(1).def
+
+# ---------------------------- floorplan ---------------------------
+
+TILE_FLOORPLAN_INPUTS := $(TILE_OUT)/synth.v $(TILE_SDC) $(DONT_USE) \
+                         $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/tapcell.tcl \
+                         $(TILE_FLOW)/pdn.tcl flow/scan/swap_flops.tcl
+
+$(TILE_OUT)/floorplan.stamp: FORCE $(TILE_OUT)/synth.v
+	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(call tile_sections,design|floorplan))
+
+$(TILE_OUT)/2_floorplan.def: $(TILE_OUT)/floorplan.stamp
+	rm -rf $(TILE_WORK) && mkdir -p $(TILE_RESULTS) $(TILE_LOGS)
+	cp $(TILE_OUT)/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call tile_flow,$(TILE_THREADS),do-1_synth do-floorplan) > $(TILE_LOGS)/floorplan.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/floorplan.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$@,,$(call tile_def,2_floorplan))
+
+tile-floorplan: $(TILE_OUT)/2_floorplan.def
+
+# ---------------------------- placement ---------------------------
+
+TILE_PLACE_INPUTS := $(TILE_OUT)/floorplan.stamp $(TILE_FLOW)/scan_stitch.tcl \
+                     flow/scan/stitch_chains.tcl $(TILE_FLOW)/place_report.tcl
+
+$(TILE_OUT)/place.stamp: FORCE $(TILE_OUT)/floorplan.stamp
+	$(call tile_stamp,$(TILE_PLACE_INPUTS),$(call tile_sections,scan|placement))
+
+$(TILE_OUT)/3_place.def: $(TILE_OUT)/place.stamp $(TILE_OUT)/2_floorplan.def
+	rm -f $(TILE_RESULTS)/3_*
+	$(call tile_flow,$(TILE_PLACE_THREADS),do-place) > $(TILE_LOGS)/place.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/place.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$(TILE_OUT)/3_3_place_gp.def,,$(call tile_def,3_3_place_gp))
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$@,,$(call tile_def,3_place))
+
+tile-place: $(TILE_OUT)/3_place.def $(TILE_OUT)/3_place.png
+
+# ----------------------------- picture ----------------------------
+
+# Pictures come from the open layout tool, which reads the DEF.
+TILE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(TILE_OUT)/%.png: $(TILE_OUT)/%.def
+	rm -f $@
+	PICTURE_LEFS="$(TILE_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(TILE_THREADS) $(TILE_FLOW)/picture.tcl \
+	    > $(TILE_LOGS)/$(notdir $@).log 2>&1
+	test -s $@
+
+tile-picture: $(TILE_OUT)/2_floorplan.png $(TILE_OUT)/3_place.png
+
+# ----------------------------- views ------------------------------
+
+# One session a corner, as views from several loaded corners mix their
+# clock-to-output delays. The timing views come from the SDC without its
+# driving cells, which the model would count into every arc.
+TILE_ABSTRACT := $(TILE_OUT)/abstract
+TILE_ABSTRACT_STAGE ?= 3_place
+
+$(TILE_OUT)/abstract.stamp: FORCE $(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def
+	$(call tile_stamp,$(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def $(TILE_FLOW)/abstract.tcl,echo $(TILE_ABSTRACT_STAGE))
+
+$(TILE_ABSTRACT)/cpart_tile.lef: $(TILE_OUT)/abstract.stamp
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).sdc \
+	    > $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE)_views.sdc
+	for corner in SS:slow FF:fast TT:typ; do \
+	    name=$${corner%%:*}; orfs=$${corner##*:}; \
+	    $(call tile_run,$(TILE_FLOW)/abstract.tcl,$(@D)/cpart_tile_$$name.lib,CORNERS=$$orfs, \
+	        ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=$$name \
+	        ABSTRACT_LIB=$(TILE_OUT_REAL)/abstract/cpart_tile_$$name.lib \
+	        ABSTRACT_LEF=$(TILE_OUT_REAL)/abstract/cpart_tile.lef) || exit 1; \
+	done
+	test -s $@
+
+tile-abstract: $(TILE_ABSTRACT)/cpart_tile.lef
+
+# ------------------------- what-if timing -------------------------
+
+# Wire capacitance of the kit update, from the scaled RC that the kit
+# script derives from the installed kit.
+TILE_WHATIF := $(TILE_OUT)/reports/whatif_timing.rpt
+
+$(TILE_OUT)/whatif.stamp: FORCE $(TILE_OUT)/3_place.def $(KIT_DIR)/check.txt
+	$(call tile_stamp,$(TILE_OUT)/3_place.def $(KIT_DIR)/setRC.tcl $(TILE_FLOW)/whatif.tcl,true)
+
+$(TILE_WHATIF): $(TILE_OUT)/whatif.stamp
+	mkdir -p $(@D)
+	$(call tile_run,$(TILE_FLOW)/whatif.tcl,$@,CORNERS=slow, \
+	    WHATIF_RC=$(abspath $(KIT_DIR))/setRC.tcl WHATIF_REPORT=$(TILE_OUT_REAL)/reports/whatif_timing.rpt)
+
+tile-whatif: $(TILE_WHATIF)
+	@sed -n '1,/^$$/p' $<
+
+# ------------------------------ check -----------------------------
+
+# The floorplan is held to the starting utilization, the placed tile to
+# the ceiling and the scan chains as well.
+TILE_CHECK := $(TILE_OUT)/reports/check_floorplan.txt
+
+tile_check = CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(TILE_FLOW)/config.mk \
+             CHECK_LEFS="$(TILE_PICTURE_LEFS)" \
+             openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+TILE_CHECK_INPUTS := $(TILE_OUT)/2_floorplan.def $(TILE_OUT)/3_place.def \
+                     scripts/check_floorplan.tcl $(TILE_FLOW)/config.mk
+
+$(TILE_OUT)/check.stamp: FORCE $(TILE_OUT)/2_floorplan.def $(TILE_OUT)/3_place.def
+	$(call tile_stamp,$(TILE_CHECK_INPUTS),true)
+
+$(TILE_CHECK): $(TILE_OUT)/check.stamp
+	mkdir -p $(@D)
+	rm -f $@ $@.new
+	$(call tile_check,floorplan,$(TILE_OUT)/2_floorplan.def) 2>&1 | grep -E '^(PASS|FAIL)' > $@.new \
+	    || { cat $@.new; exit 1; }
+	$(call tile_check,placed,$(TILE_OUT)/3_place.def) 2>&1 | grep -E '^(PASS|FAIL)' >> $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+tile-check: $(TILE_CHECK)
+	@grep -E '^(PASS|FAIL)  all' $<

@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------
+# config.mk
+# Layout settings for the cpart top
+# ------------------------------------------------------------------
+
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR         := $(abspath $(TOP_FLOW_DIR)/../..)
+export TOP_BUILD    ?= $(PROJECT_DIR)/build/cpart
+TILE_ABSTRACT       ?= $(PROJECT_DIR)/build/cpart_tile/abstract
+
+# ---------------------------- design ------------------------------
+
+export DESIGN_NAME         = cpart
+export DESIGN_NICKNAME     = cpart
+export PLATFORM            = asap7
+# RVT is read for the ports' driving cell in the SDC and barred from use
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/cpart_func.sdc
+
+# The tile is a hardened block. Its SRAMs are inside its abstract,
+# so no fakeram view is read here.
+TILE_LEF                   = $(TILE_ABSTRACT)/cpart_tile.lef
+export ADDITIONAL_LEFS     = $(TILE_LEF)
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/cpart_tile_SS.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/cpart_tile_FF.lib
+
+DONT_USE_FILE ?= $(PROJECT_DIR)/flow/dont_use.tcl
+ifeq ($(wildcard $(DONT_USE_FILE)),)
+  $(error $(DONT_USE_FILE) is missing)
+endif
+override export DONT_USE_CELLS := $(shell echo 'source $(DONT_USE_FILE); puts $$dont_use' | tclsh)
+
+# --------------------------- floorplan ----------------------------
+
+# Sizes of the plan's floorplan section, in microns. The die is built
+# around the tile outline read from the abstract, so a new abstract
+# moves the die with it. The channel keeps each tile's west edge, and
+# so its pins, on the 0.048 um M5 grid. The edge reach is how far the
+# column fences and the pins of the west and east edges extend past the
+# spine.
+export TOP_WEST_COLUMN     = 15.12
+export TOP_EAST_COLUMN     = 20.16
+export TOP_CHANNEL         = 10.044
+export TOP_SPINE           = 50.22
+export TOP_EDGE_REACH      = 25.0
+
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_LEF) 2>/dev/null)
+ifneq ($(words $(TILE_SIZE)),2)
+  $(error no SIZE in $(TILE_LEF))
+endif
+
+# The core stops one row short of the die edge so that the grid's
+# straps and vias stay inside the die. The tiles stand on the core edge.
+TOP_MARGIN     := 0.27
+TOP_DIE_WIDTH  := $(shell awk 'BEGIN { printf "%.3f", $(TOP_WEST_COLUMN) + 4 * $(word 1,$(TILE_SIZE)) \
+                    + 3 * $(TOP_CHANNEL) + $(TOP_EAST_COLUMN) }')
+TOP_DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", 2 * $(word 2,$(TILE_SIZE)) + $(TOP_SPINE) \
+                    + 2 * $(TOP_MARGIN) }')
+TOP_CORE_EAST  := $(shell awk 'BEGIN { printf "%.3f", $(TOP_DIE_WIDTH) - $(TOP_MARGIN) }')
+TOP_CORE_NORTH := $(shell awk 'BEGIN { printf "%.3f", $(TOP_DIE_HEIGHT) - $(TOP_MARGIN) }')
+
+export DIE_AREA            = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA           = $(TOP_MARGIN) $(TOP_MARGIN) $(TOP_CORE_EAST) $(TOP_CORE_NORTH)
+export PLACE_SITE          = asap7sc7p5t
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/barred_cells.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ---------------------------- scan --------------------------------
+
+# Seven chains on clk and one on reg_clk. The tiles' 32 chains pass
+# through the tile instances as the RTL connects them.
+export SCAN_CHAINS         = 32:clk 33:clk 34:clk 35:clk 36:clk 37:clk 38:clk 39:reg_clk
+export SCAN_REPORT         = $(TOP_BUILD)/scan_chains.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# --------------------------- placement ----------------------------
+
+# Port buffers are LVT like the logic, not the smallest delay cell
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_L
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_report.tcl
+
+# --------------------------- finishing ----------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the flow's
+# own drop analysis.
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/supply_rc.tcl

@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# top.mk
+# Top layout stages, feed points and checks
+# ------------------------------------------------------------------
+
+.PHONY: top-floorplan top-place top-check top-sources top-picture
+
+TOP_FLOW          := flow/top
+TOP_OUT           := $(BUILD)/cpart
+TOP_OUT_REAL      := $(BUILD_REAL)/cpart
+TOP_WORK          := $(TOP_OUT_REAL)/flow
+TOP_RESULTS       := $(TOP_WORK)/results/asap7/cpart/base
+TOP_LOGS          := $(TOP_OUT)/logs
+TOP_SDC           := constraints/cpart_func.sdc
+TOP_TILE_ABSTRACT := $(BUILD)/cpart_tile/abstract
+TOP_TILE_VIEWS    := $(TOP_TILE_ABSTRACT)/cpart_tile.lef $(TOP_TILE_ABSTRACT)/cpart_tile_SS.lib \
+                     $(TOP_TILE_ABSTRACT)/cpart_tile_FF.lib
+TOP_THREADS       ?= 4
+
+# The stock flow, with the top's settings and this build folder
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+             WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_OUT_REAL) \
+             TILE_ABSTRACT=$(abspath $(TOP_TILE_ABSTRACT)) NUM_CORES=$(TOP_THREADS) $(1)
+
+# A script of our own in the flow's environment: script, output, flow
+# variables, environment. The flow's run target hides the exit status,
+# so the recipe checks that the output was made.
+top_run = rm -f $(2) && $(4) $(call top_flow,run RUN_SCRIPT=$(abspath $(1)) \
+            RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) $(3)) > $(TOP_LOGS)/$(notdir $(2)).log 2>&1; \
+          test -s $(2) || { tail -20 $(TOP_LOGS)/$(notdir $(2)).log; exit 1; }
+
+# Settings of one stage: the named sections of config.mk
+top_sections = awk '/^\# -+ ($(1)) -+$$/ {on = 1; next} /^\# -+ [a-z ]+ -+$$/ {on = 0} on' \
+                 $(TOP_FLOW)/config.mk
+
+# A stamp is rewritten only when the hash of its inputs changes
+define top_stamp
+	@set -e; mkdir -p $(@D) $(TOP_LOGS); \
+	{ sha256sum $(1); $(2); } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+top_def = DEF_SOURCE=$(TOP_RESULTS)/$(1).odb DEF_TARGET=$(TOP_OUT_REAL)/$(1).def
+
+# ---------------------------- floorplan ---------------------------
+
+TOP_FLOORPLAN_INPUTS := $(TOP_OUT)/synth.v $(TOP_SDC) $(DONT_USE) $(TOP_TILE_VIEWS) \
+                        $(TOP_FLOW)/barred_cells.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+                        flow/scan/swap_flops.tcl
+
+$(TOP_OUT)/floorplan.stamp: FORCE $(TOP_OUT)/synth.v $(TOP_TILE_ABSTRACT)/cpart_tile.lef
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(call top_sections,design|floorplan))
+
+$(TOP_OUT)/2_floorplan.def: $(TOP_OUT)/floorplan.stamp
+	rm -rf $(TOP_WORK) && mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
+	cp $(TOP_OUT)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call top_flow,do-1_synth do-floorplan) > $(TOP_LOGS)/floorplan.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/floorplan.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,2_floorplan))
+
+top-floorplan: $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/2_floorplan.png $(TOP_OUT)/cpart_sources.toml
+
+# -------------------------- feed points ---------------------------
+
+# The top's bumps and the tile's feed points under the top's M7 straps,
+# both from the floorplan's grid. The committed copies in signoff/ must
+# equal these, and top-sources renews them.
+TOP_BUMP_PITCH := 50
+
+$(TOP_OUT)/cpart_sources.toml: $(TOP_OUT)/2_floorplan.def $(TOP_FLOW)/power_sources.tcl
+	$(call top_run,$(TOP_FLOW)/power_sources.tcl,$@,BUMP_PITCH=$(TOP_BUMP_PITCH) \
+	    TOP_SOURCES=$(TOP_OUT_REAL)/cpart_sources.toml \
+	    TILE_SOURCES=$(TOP_OUT_REAL)/cpart_tile_sources.toml)
+
+top-sources: $(TOP_OUT)/cpart_sources.toml
+	cp $(TOP_OUT)/cpart_sources.toml $(TOP_OUT)/cpart_tile_sources.toml signoff/
+
+# ---------------------------- placement ---------------------------
+
+TOP_PLACE_INPUTS := $(TOP_OUT)/floorplan.stamp $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
+                    flow/scan/stitch_chains.tcl $(TOP_FLOW)/place_report.tcl
+
+$(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.stamp
+	$(call top_stamp,$(TOP_PLACE_INPUTS),$(call top_sections,scan|placement))
+
+$(TOP_OUT)/3_place.def: $(TOP_OUT)/place.stamp $(TOP_OUT)/2_floorplan.def
+	rm -f $(TOP_RESULTS)/3_*
+	$(call top_flow,do-place) > $(TOP_LOGS)/place.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/place.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,3_place))
+
+# Global route of the placed top, for its overflow and the wires across
+# the spine
+$(TOP_OUT)/reports/congestion.rpt: $(TOP_OUT)/3_place.def $(TOP_FLOW)/congestion.tcl
+	mkdir -p $(@D)
+	$(call top_run,$(TOP_FLOW)/congestion.tcl,$@,CONGESTION_REPORT=$(TOP_OUT_REAL)/reports/congestion.rpt)
+
+top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/congestion.rpt
+
+# ----------------------------- picture ----------------------------
+
+# Pictures come from the open layout tool, which reads the DEF.
+TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(TOP_TILE_ABSTRACT)/cpart_tile.lef
+
+$(TOP_OUT)/%.png: $(TOP_OUT)/%.def $(TOP_FLOW)/picture.tcl
+	rm -f $@
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_LOGS)/$(notdir $@).log 2>&1
+	test -s $@
+
+top-picture: $(TOP_OUT)/2_floorplan.png $(TOP_OUT)/3_place.png
+
+# ------------------------------ check -----------------------------
+
+# The floorplan and the placed top against the floorplan and scan
+# targets, by the check that the tile uses
+TOP_CHECK := $(TOP_OUT)/reports/check_floorplan.txt
+
+top_check = CHECK_LEVEL=top CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(TOP_FLOW)/config.mk \
+            CHECK_LEFS="$(TOP_PICTURE_LEFS)" \
+            openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+TOP_CHECK_INPUTS := $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/3_place.def \
+                    scripts/check_floorplan.tcl $(TOP_FLOW)/config.mk
+
+$(TOP_OUT)/check.stamp: FORCE $(TOP_OUT)/2_floorplan.def $(TOP_OUT)/3_place.def
+	$(call top_stamp,$(TOP_CHECK_INPUTS),true)
+
+$(TOP_CHECK): $(TOP_OUT)/check.stamp
+	mkdir -p $(@D)
+	rm -f $@ $@.new
+	$(call top_check,floorplan,$(TOP_OUT)/2_floorplan.def) 2>&1 | grep -E '^(PASS|FAIL)' > $@.new \
+	    || { cat $@.new; exit 1; }
+	$(call top_check,placed,$(TOP_OUT)/3_place.def) 2>&1 | grep -E '^(PASS|FAIL)' >> $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+top-check: $(TOP_CHECK)
+	@grep -E '^(PASS|FAIL)  all' $<
