@@ -36,7 +36,7 @@ module cpart (
 );
 
   // Must equal the default of cpart_tile, which every tile instance keeps
-  localparam int NUM_PARTITIONS = 16;
+  localparam int NUM_PARTITIONS = 24;
 
   // ------------------------------------------------------------------
   // Resets

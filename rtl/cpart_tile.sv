@@ -4,7 +4,7 @@
 // ====================================================================
 
 module cpart_tile #(
-  parameter int NUM_PARTITIONS = 16
+  parameter int NUM_PARTITIONS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
