@@ -38,16 +38,19 @@ override export DONT_USE_CELLS := $(shell echo 'source $(DONT_USE_FILE); puts $$
 
 # --------------------------- floorplan ----------------------------
 
-# Outline from the first synthesis at 16 partitions. Standard cells take
-# 3,602 um2 once the flops are scan flops (3,031 um2 as synthesized), the
-# four SRAMs 2,809 um2 and the taps 52 um2, so 53% needs a core of
-# (3,602 + 2,809 + 52) / 0.53 = 12,190 um2. At about 1.6:1 that rounds to
-# 2,598 sites by 320 rows (140.29 x 86.40 um, 53.3%). The pin edge keeps
-# 2.16 um free for the pins' escapes and the other edges 1.08 um. 320 rows
-# put the core's north edge on the 0.048 um grid, so the SRAMs, flush
-# with it, have every pin on an M4 track.
-export DIE_AREA            = 0 0 142.452 89.64
-export CORE_AREA           = 1.08 2.16 141.372 88.56
+# Outline from the synthesis at 24 partitions (Run 006). Standard cells
+# take 3,408 um2 as synthesized and about 4,049 um2 once the 8,787 flops
+# are scan flops (0.073 um2 each, Run 004), the four SRAMs 2,809 um2 and
+# the taps 52 um2, so 53% needs a core of (4,049 + 2,809 + 52) / 0.53 =
+# 13,038 um2. At about 1.6:1 that rounds to 2,662 sites by 336 rows
+# (143.75 x 90.72 um, 53.0%). The pin edge keeps 2.16 um free for the
+# pins' escapes and the other edges 1.08 um. A row count that is a
+# multiple of 8 puts the core's north edge on the 0.048 um grid, so the
+# SRAMs, flush with it, have every pin on an M4 track. A site count of
+# 6 modulo 8 keeps the tile's width plus the top's 10.044 um channel on
+# that grid too, so every copy's pins stay on track.
+export DIE_AREA            = 0 0 145.908 93.96
+export CORE_AREA           = 1.08 2.16 144.828 92.88
 export PLACE_SITE          = asap7sc7p5t
 
 export POST_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan.tcl

@@ -3,7 +3,7 @@
 # Tile layout stages, views and checks
 # ------------------------------------------------------------------
 
-.PHONY: tile-floorplan tile-place tile-abstract tile-whatif tile-check tile-picture
+.PHONY: tile-floorplan tile-place tile-abstract tile-whatif tile-check tile-picture tile-place-checks
 
 TILE_FLOW          := flow/tile
 TILE_OUT           := $(BUILD)/cpart_tile
@@ -162,3 +162,25 @@ $(TILE_CHECK): $(TILE_OUT)/check.stamp
 
 tile-check: $(TILE_CHECK)
 	@grep -E '^(PASS|FAIL)  all' $<
+
+# -------------------------- placed checks -------------------------
+
+# An unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply stops the flow here.
+TILE_PLACE_CHECKS := $(TILE_OUT)/reports/place_checks.txt
+
+$(TILE_OUT)/place_checks.stamp: FORCE $(TILE_OUT)/3_place.def
+	$(call tile_stamp,$(TILE_OUT)/3_place.def $(TILE_SDC) flow/place_checks.tcl scripts/place_checks_log.py,true)
+
+$(TILE_PLACE_CHECKS): $(TILE_OUT)/place_checks.stamp
+	mkdir -p $(@D)
+	rm -f $@
+	CHECK_SDC=$(abspath $(TILE_SDC)) $(call tile_flow,$(TILE_THREADS),run \
+	    RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=place_checks) \
+	    > $(TILE_LOGS)/place_checks.log 2>&1 || true
+	$(PYTHON) scripts/place_checks_log.py $(TILE_LOGS)/place_checks.log > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+tile-place-checks: $(TILE_PLACE_CHECKS)
+	@cat $<

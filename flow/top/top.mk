@@ -3,7 +3,7 @@
 # Top layout stages, feed points and checks
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-place top-check top-sources top-picture
+.PHONY: top-floorplan top-place top-check top-sources top-picture top-place-checks
 
 TOP_FLOW          := flow/top
 TOP_OUT           := $(BUILD)/cpart
@@ -142,3 +142,25 @@ $(TOP_CHECK): $(TOP_OUT)/check.stamp
 
 top-check: $(TOP_CHECK)
 	@grep -E '^(PASS|FAIL)  all' $<
+
+# -------------------------- placed checks -------------------------
+
+# An unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply stops the flow here.
+TOP_PLACE_CHECKS := $(TOP_OUT)/reports/place_checks.txt
+
+$(TOP_OUT)/place_checks.stamp: FORCE $(TOP_OUT)/3_place.def
+	$(call top_stamp,$(TOP_OUT)/3_place.def $(TOP_SDC) flow/place_checks.tcl scripts/place_checks_log.py,true)
+
+$(TOP_PLACE_CHECKS): $(TOP_OUT)/place_checks.stamp
+	mkdir -p $(@D)
+	rm -f $@
+	CHECK_SDC=$(abspath $(TOP_SDC)) $(call top_flow,run \
+	    RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=place_checks) \
+	    > $(TOP_LOGS)/place_checks.log 2>&1 || true
+	$(PYTHON) scripts/place_checks_log.py $(TOP_LOGS)/place_checks.log > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+top-place-checks: $(TOP_PLACE_CHECKS)
+	@cat $<
