@@ -30,6 +30,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
 
 .PHONY: synth synth-tile synth-top synth-tile-trial equiv-tile kit-update kit-check \
         vt-report cell-report bench bench-top bench-tile early early-tile early-top ci \
+        early-tile-placed early-top-placed \
         equiv-tile-placed FORCE
 
 # ----------------------------- stamps -----------------------------
@@ -198,10 +199,34 @@ early-top: $(TOP_EARLY_DESIGN)
 
 # ------------------------------- CI -------------------------------
 
-# The layout includes add their own stages as further prerequisites
-ci: bench synth equiv-tile equiv-tile-placed kit-check vt-report early
+# Function at both levels, the tile and top flows through placement with
+# their checks, the equivalence of the placed tile and the early sign-off
+# of each level on its placed DEF. Every step runs, and the last line
+# counts them.
+CI_STEPS := bench-top bench-tile kit-check tile-place-checks tile-check tile-whatif \
+            equiv-tile-placed vt-report top-place-checks top-check early-tile-placed \
+            early-top-placed
+
+early-tile-placed: $(TILE_SYNTH_DIR)/3_place.def
+	$(MAKE) --no-print-directory early-tile TILE_EARLY_DESIGN=$<
+
+early-top-placed: $(TOP_SYNTH_DIR)/3_place.def
+	$(MAKE) --no-print-directory early-top TOP_EARLY_DESIGN=$<
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "CI $$step: PASS"; \
+	    else \
+	        failed=$$((failed + 1)); echo "CI $$step: FAIL"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------- layout -----------------------------
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+
