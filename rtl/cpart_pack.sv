@@ -344,19 +344,22 @@ module cpart_pack #(
   // Assertions
   // ------------------------------------------------------------------
 
+  // Each check waits three cycles after the local reset, because the
+  // flops hold arbitrary values until the reset pipeline reaches the tile.
+
   record_kind : assert property (@(posedge clk) disable iff (!rst_n)
-    !(rec_valid && rec_flush));
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) |-> !(rec_valid && rec_flush));
 
   record_width : assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid |-> rec_width >= 6'd1 && rec_width <= 6'd48 && rec_part < 5'(NUM_PARTITIONS));
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && rec_valid |-> rec_width >= 6'd1 && rec_width <= 6'd48 && rec_part < 5'(NUM_PARTITIONS));
 
   skid_room : assert property (@(posedge clk) disable iff (!rst_n)
-    skid_push |-> skid_count < COUNT_BITS'(SKID_DEPTH) || skid_pop);
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && skid_push |-> skid_count < COUNT_BITS'(SKID_DEPTH) || skid_pop);
 
   word_on_free_line : assert property (@(posedge clk) disable iff (!rst_n)
-    word_valid |-> !line_busy[update_part[PART_BITS-1:0]][update_position[9]]);
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && word_valid |-> !line_busy[update_part[PART_BITS-1:0]][update_position[9]]);
 
   close_on_free_line : assert property (@(posedge clk) disable iff (!rst_n)
-    filled_valid |-> !line_busy[update_part[PART_BITS-1:0]][update_position[9]]);
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && filled_valid |-> !line_busy[update_part[PART_BITS-1:0]][update_position[9]]);
 
 endmodule

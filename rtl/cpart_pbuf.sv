@@ -341,16 +341,19 @@ module cpart_pbuf #(
   // Assertions
   // ------------------------------------------------------------------
 
+  // Each check waits three cycles after the local reset, because the
+  // flops hold arbitrary values until the reset pipeline reaches the tile.
+
   even_read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
-    side_read[0] |-> !(word_even_in && in_address == side_address[0]) && !(even_write && even_address == side_address[0]));
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && side_read[0] |-> !(word_even_in && in_address == side_address[0]) && !(even_write && even_address == side_address[0]));
 
   odd_read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
-    side_read[1] |-> !(word_odd_in && in_address == side_address[1]) && !(odd_write && odd_address == side_address[1]));
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && side_read[1] |-> !(word_odd_in && in_address == side_address[1]) && !(odd_write && odd_address == side_address[1]));
 
   landed_room : assert property (@(posedge clk) disable iff (!rst_n)
-    landed_push |-> landed_count < LANDED_COUNT_BITS'(LANDED_DEPTH) || landed_pop);
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && landed_push |-> landed_count < LANDED_COUNT_BITS'(LANDED_DEPTH) || landed_pop);
 
   sent_after_free : assert property (@(posedge clk) disable iff (!rst_n)
-    line_sent |-> free_ptr != list_head);
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && line_sent |-> free_ptr != list_head);
 
 endmodule

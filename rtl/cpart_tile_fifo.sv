@@ -142,11 +142,16 @@ module cpart_tile_fifo (
   // Checks
   // ------------------------------------------------------------------
 
+  // Each check waits three cycles after the local reset, because the
+  // flops hold arbitrary values until the reset pipeline reaches the tile.
+
   // Dispatch holds a credit for every free entry, so a push never meets a full FIFO
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (count_q < 4'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && push_valid |-> (count_q < 4'(DEPTH)))
     else $error("tile FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && pop |-> head_valid)
     else $error("tile FIFO pop while empty");
 
 endmodule
