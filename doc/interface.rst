@@ -17,8 +17,9 @@ in enough detail to verify the engine from it.
 1 Ports
 =======
 
-The top-level ports are listed in the following table. Every input except
-``reg_*`` and ``reg_rst_n`` is sampled on the rising edge of ``clk``.
+The top-level ports are listed in the following table. The register port
+(``reg_*`` and ``reg_rst_n``) and scan chain 39 belong to ``reg_clk``, and
+every other port to ``clk``. Both clocks sample on the rising edge.
 
 =================  =====  =====  ===============================================
 Port               Dir    Width  Function
@@ -58,15 +59,17 @@ A beat transfers at a rising edge of ``clk`` where ``col_valid`` and
 while ``col_valid`` is high and ``col_ready`` is low. ``col_desc`` is read
 only on a beat with ``col_first``. A page runs from a beat with
 ``col_first`` to the next beat with ``col_last``, and a one-beat page has
-both flags.
+both flags. A beat with ``col_first`` that arrives before the ``col_last``
+of the page in progress is taken as a further beat of that page.
 
 1.2 Line port
 -------------
 
 A line transfers at a rising edge of ``clk`` where ``line_valid`` and
 ``line_ready`` are both high. Once ``line_valid`` is high, the line and its
-tags stay stable until the line transfers. ``line_ready`` is used in the
-same cycle, with the output delay of the specification.
+tags stay stable until the line transfers. ``line_ready`` acts in the
+cycle in which it is driven, and arrives with the line port's input delay
+of 410 ps.
 
 1.3 Register port
 -----------------
@@ -238,7 +241,9 @@ Offset   Name             Access  Reset          Contents
 =======  ===============  ======  =============  =====================================
 
 RW1C bits are cleared by writing 1. A write of any value to a WC counter
-clears it. Counters count modulo 2\ :sup:`32`.
+clears it. Counters count modulo 2\ :sup:`32`. Where an event meets a
+clearing write in one cycle, the event wins: an error flag stays set, and
+a counter reads 1 after the clear.
 
 4.2 ID
 ------
@@ -317,7 +322,8 @@ edge 0 be the first edge at which it is sampled low.
 ``reg_rst_n`` must be held low for at least 8 rising edges of ``reg_clk``.
 ``reg_ack`` is low from the first edge at which it is sampled low. A
 transfer that the host started before the reset may or may not have taken
-effect. After the reset the port is idle, and the core side is not
+effect. A ``reg_req`` that stays high through the reset is taken as a new
+request after it. After the reset the port is idle, and the core side is not
 affected: traffic on the column and line ports goes on.
 
 5.3 Both resets

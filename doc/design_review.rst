@@ -1,0 +1,193 @@
+.. ====================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their tests
+.. ====================================================================
+
+=============================
+Thornbill-CPART Design Review
+=============================
+
+The plan of the engine was reviewed before design work, and again after
+the changes that the first review brought. Each finding was shown by a
+concrete failing case, and the plan was changed to remove it unless the
+requirements left no room. Findings R1 to R13 come from the first review
+and S1 to S5 from the second.
+
+1 Findings
+==========
+
+The following table gives each finding's failing case, its severity, the
+fix and the test or run that checks it. Results are kept in the run
+records in ``runs/``, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Eight-beat pages of 32-bit values with every tile busy. An 8-beat
+       FIFO takes the next page only after the last pop, so each tile idles
+       for the credit round trip once a page and the engine reaches 7.53
+       values per cycle.
+     - high
+     - 10-beat FIFO and a credit round trip of at most 6 cycles.
+     - ``workload`` run, ``bench_values_per_cycle`` at least 7.6
+   * - R2
+     - A 64-beat page of 8-bit values holds the column stream for about
+       1,790 cycles while one tile drains it, and the engine falls to about
+       1.9 values per cycle.
+     - high
+     - None within the requirements, because pages are steered whole and a
+       tile buffers 10 beats. Full rate is specified for data pages of up to
+       8 beats, and longer pages stay legal.
+     - ``long_pages`` run, bound stated in the README and in section 6 of
+       the Thornbill-CPART Interface Description
+   * - R3
+     - With 48-bit records a line read holds both packing SRAMs for four
+       cycles while the line's eighth word waits in the write queue, so the
+       read returns a stale word.
+     - high
+     - A line is queued for read-out when its eighth word has been written
+       into the SRAM.
+     - ``wide_records`` run with hot partitions and ``line_ready`` slowed,
+       assertion that no read meets a waiting word
+   * - R4
+     - Line 0 of a partition is unread under backpressure. Value n completes
+       word 15 and value n+1 completes word 0 through the bypass before the
+       registered stall acts, overwriting the unread line.
+     - medium
+     - The packer holds a record at its read-ahead stage while the target
+       line is unread. The registered stall comes from a four-entry skid
+       FIFO that takes the record still in flight.
+     - ``backpressure`` run, one partition, ``line_ready`` low
+   * - R5
+     - Which tile takes a page depends on credit timing and stalls, and
+       16-bit row offsets repeat within a long run, so the testbench cannot
+       predict the line order.
+     - medium
+     - Per partition between flushes, the records of all tiles equal the
+       model's as a multiset, offsets rise within each tile, and the
+       workload flushes every 2\ :sup:`row_bits` rows or sooner.
+     - scoreboard of every run
+   * - R6
+     - A plain page of width 32 and count 16 (2 beats) carries its last flag
+       on beat 3. The tile overflows its FIFO or never pops the extra beat,
+       and the next broadcast beat stops the stream.
+     - high
+     - A page ends on its last flag, extra or missing values set
+       ``length_error``, and dispatch spends a credit for every beat.
+     - ``errors`` run, followed by normal traffic
+   * - R7
+     - ``col_ready`` and ``line_valid`` clear two edges after ``rst_n`` is
+       sampled, so transfers complete into logic in reset. A short reset can
+       also cut a register acknowledge below what the synchronizer sees, or
+       let a read complete on the old acknowledge.
+     - high
+     - Port behaviour is specified in edges after the reset is sampled, both
+       ready and valid clear from the first reset stage, an acknowledged
+       access completes, both resets have minimum lengths, and a transfer
+       starts only on a low synchronized acknowledge.
+     - ``core_reset``, ``port_reset`` and ``resets`` runs, each with an
+       access in the first cycle after the reset
+   * - R8
+     - The FIFO write pointer is clock gated by push, which is low during
+       reset, so the pointer keeps a stale value and the tile replays old
+       beats after reset.
+     - high
+     - ``cpart_clock_gate`` enables the clock while its local reset is
+       active.
+     - ``resets`` run, gate-level runs of sign-off from random starts,
+       four-state reset run
+   * - R9
+     - A seed is written while page B waits in tile 3 and page C starts at
+       once in idle tile 4. B gets the new seed and C, sent later, the old
+       one.
+     - medium
+     - Writes go to shadow registers and reach every tile as a configuration
+       beat ahead of the next decoded data page.
+     - ``registers`` run, writes in mid-traffic
+   * - R10
+     - At 48-bit records the last merge stage must pass 0.75 lines per
+       cycle, but one register with a registered ready takes a line every
+       other cycle, and the engine falls to about 5.3 values per cycle.
+     - medium
+     - Each merge stage holds two lines.
+     - ``workload`` run at 48-bit records
+   * - R11
+     - Eighteen functions exist only as xp33 and several others only in
+       wider legal sizes, so a swap in place leaves banned instances after
+       the kit update.
+     - high
+     - A table from the Liberty functions maps each banned master to one or
+       two legal cells, followed by incremental legalization in the frozen
+       outline, timing repair, reroute and an equivalence proof. The frozen
+       tile keeps placement headroom.
+     - ECO run at both levels with its banned-instance check and equivalence
+       proof
+   * - R12
+     - One page-bus stage in the middle of the spine sends the bus east and
+       back west, so about 1,250 wires cross x = 200 um against about 1,165
+       usable tracks in a 45 um spine.
+     - medium
+     - Two spine stages, between tile columns 0 and 1 and between 2 and 3,
+       so the bus only runs east, and a spine of about 50 um.
+     - global route overflow and congestion map of the top
+   * - R13
+     - The tile's IR run feeds along its whole M6 pins while the top joins
+       them only where M7 straps cross, so the drop along M6 between straps
+       (about 0.7% at a 40 um pitch) is in neither run.
+     - medium
+     - M7 straps at a 20 um pitch over the tiles, the tile's run fed at the
+       crossings, and the top counting each tile at its own run's power.
+     - sign-off ir at both levels with the crossing sources
+   * - S1
+     - A flush queues a partial line while ``line_ready`` is low, and the
+       data that follows at once refills a packing-buffer line that has not
+       been read, because the registered stall looks only at the last two
+       word indices.
+     - high
+     - Each step of the flush, like each word write, waits at the read-ahead
+       stage until its line has been read, and later records queue behind
+       it.
+     - ``backpressure`` run, flush followed at once by data with
+       ``line_ready`` low
+   * - S2
+     - The line stream does not show where a flush falls, so row offsets are
+       ambiguous across a flush and the end of a flush cannot be seen.
+     - medium
+     - On a flush each tile sends exactly one closing line per partition,
+       with ``line_bits`` from 0 to 511 (Thornbill-CPART Interface
+       Description, section 2.6).
+     - ``flush_lines`` run
+   * - S3
+     - A core reset in mid-page leaves the remaining beats of the page
+       without a descriptor.
+     - high
+     - After ``rst_n``, dispatch accepts and discards beats until one has
+       ``col_first`` (Thornbill-CPART Interface Description, section 5.1).
+     - ``core_reset`` run, reset in each beat of a page with the source
+       continuing the page
+   * - S4
+     - 48-bit records rotating through partitions 0 to 15 fill all
+       partitions in step, and a shared write queue gives 0.89 values per
+       cycle per tile, 7.1 for the engine.
+     - high
+     - One write register per SRAM with writes first and line reads in idle
+       cycles, and a FIFO of landed lines that holds every line of the
+       buffer.
+     - ``wide_records`` run, rotating-key pages of the ``workload`` run
+   * - S5
+     - A ``line_ready`` registered at the pin tells the output register one
+       cycle late whether its line was taken, so lines are lost or sent
+       twice.
+     - high
+     - The unregistered ``line_ready`` advances the output register through
+       its clock-gate enable, a 472 ps path, and only the upstream ready is
+       registered.
+     - ``backpressure`` run with ``line_ready`` toggling, port timing of the
+       top (Thornbill-CPART Engine Specification, section 8.1)

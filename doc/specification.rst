@@ -1,0 +1,875 @@
+.. ====================================================================
+.. specification.rst
+.. Plan of the engine with floorplan and clocking
+.. ====================================================================
+
+====================================
+Thornbill-CPART Engine Specification
+====================================
+
+1 Design
+========
+
+Thornbill-CPART (``cpart``) is the hash partitioner of the analytics
+accelerator. It takes database column pages on a 256-bit valid/ready
+stream at the west edge and sends each data page whole to one of eight
+identical tiles. Dictionary, flush and configuration beats go to all eight
+tiles. A tile unpacks one value per cycle, looks a dictionary code up in
+its own copy of the dictionary, hashes the key with CRC-32C to one of
+``NUM_PARTITIONS`` partitions and appends a record of the code and its row
+offset to that partition's bit string. Completed 64-bit words are written
+to the tile's packing buffer, and full 64-byte lines leave the tile on a
+512-bit port. The top merges the lines of the eight tiles onto one 512-bit
+line stream at the east edge, tagged with tile and partition. A register
+port on its own 250 MHz clock configures the engine.
+
+The page, record, line and register formats, and everything else that can
+be seen at the ports, are given in the Thornbill-CPART Interface
+Description. This document is the plan of the implementation.
+
+The main figures of the engine are listed in the following table.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+Throughput                     1 value per tile per cycle, 8 per cycle
+Tiles                          8 instances of one hardened ``cpart_tile``
+Partitions per tile            16 (``NUM_PARTITIONS``, 8 to 24 legal)
+SRAMs                          32 of 256 x 64 bits, 4 per tile
+Standard cells, plan           24,000 per tile, 16,000 in the top
+Standard cells, synthesis      17,280 per tile (Run 001), 21,014 in the top
+                               (Run 002)
+Kit                            ASAP7, tiles on M1 to M6, top on M1 to M9
+=============================  ===============================================
+
+2 Levels and Names
+==================
+
+The engine is built in two levels. The tile is hardened once and placed
+eight times, and the top holds the tiles and its own logic. The names in
+the following table are used by the constraints, the flow and the sign-off
+configurations.
+
+=========================  ====================================================
+Item                       Name
+=========================  ====================================================
+Top module and level       ``cpart``, ``design.json``, ``signoff/cpart.toml``
+Tile module and level      ``cpart_tile``, ``designs/cpart_tile.json``,
+                           ``signoff/cpart_tile.toml``
+ECO configurations         ``signoff/cpart_tile_eco.toml``,
+                           ``signoff/cpart_eco.toml``
+Tile instances             ``u_tile0`` to ``u_tile3`` (north row),
+                           ``u_tile4`` to ``u_tile7`` (south row), each row
+                           numbered west to east
+Sizing parameter           ``NUM_PARTITIONS`` of ``cpart_tile``
+Modes                      ``func``, ``shift``
+Corners                    ``SS`` (setup), ``TT`` (power, IR drop, clock slew),
+                           ``FF`` (hold)
+SRAM macro and wrapper     ``fakeram_256x64`` in ``cpart_sram_256x64``
+Clock gate wrapper         ``cpart_clock_gate`` around ``ICGx1_ASAP7_75t_L``
+Synchronizer wrapper       ``cpart_sync``, instances ``u_sync_*``
+=========================  ====================================================
+
+The number of a tile instance is the ``line_tile`` tag of its lines.
+``NUM_PARTITIONS`` is the parameter that moves the tile size most, with
+throughput unchanged at any legal value. The size trials of Run 001 gave
+15,697 cells at 8 partitions and 19,636 at 24, so no legal value reaches
+the plan's 24,000. The RTL and the tile's outline use 16. Partition
+indices are 5 bits wide on every port.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+Both clocks are defined at the top, and the tile has ``clk`` only. The
+clocks in each mode are given in the following table.
+
+===========  ============  ========  ========  ==============================
+Clock        Port          func      shift     Domain
+===========  ============  ========  ========  ==============================
+Core         ``clk``       909 ps    10 ns     all logic but the register
+                                               port front end
+Register     ``reg_clk``   4.0 ns    10 ns     ``cpart_reg_port``,
+                                               asynchronous to ``clk``
+===========  ============  ========  ========  ==============================
+
+Every clock in every mode has 27 ps of setup and 8 ps of hold uncertainty.
+Cells and nets are derated by 5% early and late for on-chip variation. The
+SRAM has a typical view only, so its instances are derated by a further
+10%. The corners are listed in the following table.
+
+========  =========  =======  ======  ==========================================
+Corner    Process    Supply   Temp.   Use
+========  =========  =======  ======  ==========================================
+``SS``    slow       0.63 V   100 C   setup, maximum RC
+``TT``    typical    0.70 V   25 C    power, static IR drop, clock slew
+``FF``    fast       0.77 V   0 C     hold, minimum RC
+========  =========  =======  ======  ==========================================
+
+3.2 Resets
+----------
+
+Both resets are synchronous and active low. ``rst_n`` belongs to ``clk``
+and ``reg_rst_n`` to ``reg_clk``. ``cpart_reset`` registers ``rst_n``
+twice, and each tile registers the second stage once more. The reset of
+each group of registers is given in the following table.
+
+=================================  ==============================================
+Reset                              Registers
+=================================  ==============================================
+``rst_n`` pin and both stages      ``col_ready``, top ``line_valid``, register
+(``port_rst_n``)                   accesses on the ``clk`` side
+Stage 2 (``core_rst_n``)           top logic, tile ``line_valid``, tile ``rst_n``
+                                   ports
+Stage 3 (tile reset flop)          tile logic
+=================================  ==============================================
+
+``col_ready`` and the top's ``line_valid`` are cleared at the first edge at
+which ``rst_n`` is sampled low, and held low until the top's logic is out
+of reset. Each tile clears its ``line_valid`` one edge before the rest of
+the tile. No beat or line is therefore taken by logic in reset. Every
+stage holds the reset for as many edges as ``rst_n`` is sampled low, and
+``col_ready`` rises on the third edge after the last of them, when the
+tiles leave reset. The minimum lengths of both resets, and what each does
+alone and together, are given in section 5 of the Thornbill-CPART
+Interface Description. After a core reset, dispatch discards beats until
+a beat with ``col_first``, so the rest of an interrupted page never reaches
+a tile without its descriptor.
+
+The core reset does not clear the ``clk`` side of the register port. A
+request taken there waits while ``rst_n`` is low and is performed on the
+reset register values afterwards, and an acknowledge already given is held
+until the synchronized request falls. While ``reg_rst_n`` is low,
+``reg_ack`` is low, and a new transfer starts only when the synchronized
+acknowledge is low.
+
+The dictionary and packing-buffer SRAMs are not cleared by reset. Their
+contents are undefined until written, and the packing buffer's lines are
+tracked by pointers and flags that are reset.
+
+3.3 Modes
+---------
+
+In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
+``scan_en`` is held at 1 and both clocks run at 100 MHz.
+
+4 Top-Level Ports
+=================
+
+The ports are grouped by interface in the following table. Port names
+begin with the prefix of their interface, and the timing limits bind
+budgets to these prefixes. Every port, its direction and its protocol are
+given in section 1 of the Thornbill-CPART Interface Description.
+
+===================  =====  =========  =====================================
+Interface            Pins   Edge       Budget (``func``)
+===================  =====  =========  =====================================
+Column input         324    west       591 ps input and output delay
+Line output          532    east       410 ps input and output delay
+Register port        80     north      2.0 ns each way, on ``reg_clk``
+Clocks, core reset   3      north      ``rst_n`` 50% of the period
+Scan                 81     south      50% of the period
+===================  =====  =========  =====================================
+
+The clock and core reset pins enter over the channel between ``u_tile1``
+and ``u_tile2``. Every input is driven by ``BUFx4_ASAP7_75t_R``, every
+output has a 5 fF load, and budgets count from the mean clock arrival at
+the port registers.
+
+5 Top Pipeline
+==============
+
+5.1 Units
+---------
+
+The top's logic lies in the spine between the two rows of tiles, and data
+flows from west to east. The units are listed in the following table.
+
+======================  ===========================  ====================================
+Unit                    Module                       Function
+======================  ===========================  ====================================
+Column input            ``cpart_col_in``             input registers at the west pins,
+                                                     registered ``col_ready``, two-entry
+                                                     skid buffer
+Dispatch                ``cpart_dispatch``           descriptor decode, tile choice,
+                                                     credit counters, broadcast beats,
+                                                     configuration beats
+Spine stage             ``cpart_spine_stage``        two register stages of the page bus
+Merge stage             ``cpart_merge_stage``        one per tile column, weighted
+                                                     arbitration, two-entry buffer
+Line output             ``cpart_line_out``           output registers at the east pins,
+                                                     one spare entry
+Registers               ``cpart_regs``               configuration, status and counters
+Register port           ``cpart_reg_port``           four-phase handshake on ``reg_clk``
+Reset                   ``cpart_reset``              reset stages to the tiles and the
+                                                     register port
+======================  ===========================  ====================================
+
+5.2 Dispatch and Credits
+------------------------
+
+Dispatch sends a data page to a tile whose FIFO has room for the whole
+page, taking tiles in round-robin order, and waits while none has. It
+keeps one credit counter per tile, set to 10 by reset. A beat sent to a
+tile costs one credit, and the tile returns one credit (``page_credit``)
+for every beat that it pops. A data page of ``B`` expected beats starts
+only when its tile has ``min(B, 10)`` credits, and each later beat of the
+page waits for a credit. Dispatch spends a credit for every beat that it
+sends, whatever the descriptor says, so a page whose count disagrees with
+its beats cannot overrun a FIFO. No ready signal crosses the spine.
+
+Dictionary load and flush beats are written into all eight FIFOs in the
+same cycle, so they stay in stream order behind the earlier pages of every
+tile. A broadcast beat needs and costs a credit in every tile. Tiles 2, 3,
+6 and 7 receive it one cycle after tiles 0, 1, 4 and 5, because of the
+second spine stage.
+
+Writes of ``CONFIG`` and ``SEED`` go to shadow registers in
+``cpart_regs``. Dispatch sends them as a configuration beat to every tile
+ahead of the first data page that it decodes after the write, so every
+tile applies them at the same stream position. On the page bus a
+configuration beat has both flags set, descriptor kind 7, the seed in
+``page_data[31:0]``, ``code_bits`` in ``page_data[37:32]`` and
+``row_bits`` in ``page_data[45:40]``. Pages of kinds 4 to 7 on the column
+port are reserved. Dispatch accepts and drops them and sets
+``kind_error``, so kind 7 reaches a tile only from dispatch.
+
+5.3 Page Bus
+------------
+
+The page bus carries one beat per cycle, with 256 bits of data, 64 bits of
+descriptor, both flags and one valid for each tile (330 wires). It has two
+stages of ``cpart_spine_stage``. The first stands between tile columns 0
+and 1 and feeds tiles 0, 1, 4 and 5. The second stands between columns 2
+and 3 and feeds tiles 2, 3, 6 and 7. The bus therefore only runs east.
+
+5.4 Line Merge
+--------------
+
+The four merge stages form a chain from the west tile column to the line
+output. Each stage takes lines from its upstream neighbour and from its
+north and south tile, and holds two lines. A ring of slots gives the
+upstream input two turns for every tile column behind it and each of the
+stage's own tiles one turn, so that no tile starves. An input without a
+line gives its turn to the next one. The readies of a stage are
+registered grants, given for the next cycle to an input that is expected
+to hold a line then, and the upstream stage reports whether it will have
+another line after the current one. Each stage passes one line per cycle.
+
+``cpart_line_out`` drives the ``line_*`` pins from registers. The
+unregistered ``line_ready`` reaches the output register only through the
+enable of its clock gate, never through its data pins, so a line is
+neither lost nor sent twice. The ready towards the last merge stage is
+registered, and a spare entry beside the output register takes the line
+that the last stage sends while the output is stalled.
+
+5.5 Register Port
+-----------------
+
+``cpart_reg_port`` runs the four-phase handshake on ``reg_clk``. At the
+start of a transfer it captures the write flag, word address and write
+data in ``reg_clk`` and raises its request register, which reaches
+``clk`` through a two-flop ``cpart_sync``. The ``clk`` side takes the
+captured fields under the synchronized request, performs the access in
+``cpart_regs`` and holds the read data and its acknowledge. The
+acknowledge returns through a second ``cpart_sync``, and ``reg_rdata`` is
+loaded from the held read data as ``reg_ack`` rises. The four crossings
+(request, fields, acknowledge and read data) are qualified by the
+handshake, and each has a maximum delay of one core period.
+
+6 Tile Pipeline
+===============
+
+6.1 Stages
+----------
+
+A tile takes one value per cycle. Its units are listed in the following
+table with the register stages that a value passes in each.
+
+=================  ======================  ======  ====================================
+Unit               Module                  Stages  Work
+=================  ======================  ======  ====================================
+FIFO               ``cpart_tile_fifo``     0       10 beats of 256 bits with descriptor
+                                                   flags, taken straight from the pins,
+                                                   credit return
+Unpack             ``cpart_unpack``        2       page walker, pick and align of one
+                                                   value per cycle at any width from the
+                                                   current beat and the first word of
+                                                   the next, row counter, length check
+Dictionary         ``cpart_dict``          2       SRAM read of even or odd index, read
+                                                   data registered beside the macro,
+                                                   load of two entries a cycle
+Hash               ``cpart_hash``          2       CRC-32C of the 64-bit key from the
+                                                   seed, partition
+                                                   ``(hash x NUM_PARTITIONS) >> 32``
+Record             ``cpart_record``        1       code and row offset, 1 to 48 bits
+Packer             ``cpart_pack``          3       skid FIFO, read-ahead, update
+Packing buffer     ``cpart_pbuf``          1       write register per SRAM, landed
+                                                   lines, line reads
+Line out           ``cpart_tile_out``      1       512-bit line register in two halves,
+                                                   partition and bit count
+=================  ======================  ======  ====================================
+
+The packer's skid FIFO counts as one stage when it is empty. Every stage
+of the front, from the unpacker to the record register, holds on
+``pack_stall`` (section 6.3).
+
+The key of a dictionary page is its 64-bit entry, and the key of a plain
+page is the value, zero-extended. A dictionary code at or above the loaded
+dictionary size raises the ``code_error`` pulse, and its record is dropped.
+A page ends on the beat with its last flag. Values past the count are
+dropped, values that the count promises past that beat are not produced,
+and either raises ``length_error``.
+
+6.2 Tile Ports
+--------------
+
+Every output of the tile is driven by a register, and every input is
+registered before any logic. The ports are given in the following table.
+
+====================  =====  =====  ==============================================
+Port                  Dir    Width  Function
+====================  =====  =====  ==============================================
+``clk``               in     1      core clock
+``rst_n``             in     1      stage 2 reset from the top
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     4      scan chain inputs
+``scan_out``          out    4      scan chain outputs
+``page_valid``        in     1      a beat for this tile
+``page_first``        in     1      first beat of a page
+``page_last``         in     1      last beat of a page
+``page_desc``         in     64     descriptor, kind 7 for a configuration beat
+``page_data``         in     256    beat data
+``page_credit``       out    1      one pulse for each beat popped
+``line_valid``        out    1      line valid
+``line_ready``        in     1      line taken, from a merge stage register
+``line_part``         out    5      partition of the line
+``line_bits``         out    10     valid bits of the line
+``line_data``         out    512    line data
+``code_error``        out    1      one-cycle pulse, code out of range
+``length_error``      out    1      one-cycle pulse, page length mismatch
+====================  =====  =====  ==============================================
+
+6.3 Packer
+----------
+
+Records enter the packer through a skid FIFO of four entries. The packer
+raises the registered ``pack_stall`` when the FIFO will hold three records
+or more after the next edge. Every stage of the front holds on the stall,
+and the record register clears its valid on a stalled edge, so exactly one
+record reaches the packer after the stall rises.
+
+The packer keeps a 10-bit position and a 64-bit residual for each
+partition. The position holds the line (bit 9), the word within the line
+(bits 8 to 6) and the bit cursor (bits 5 to 0). It works in two stages:
+
+1. The read-ahead stage reads the partition's state, or takes it from the
+   update stage through the bypass when that stage holds the same
+   partition. It adds the record width to the cursor and shifts the record
+   by the cursor into a 111-bit field.
+2. The update stage merges the low 64 bits of the shifted record into the
+   residual and writes the new state. When the record completes a word,
+   the merged word goes to the packing buffer and the high bits become the
+   new residual.
+
+The loop closes through the bypass. The new residual (the merge and the
+select on a completed word) returns from the update registers through the
+bypass multiplexer into the update registers, and the next position,
+computed in the read-ahead stage, returns the same way into the cursor
+add. The shift starts from the bypass multiplexer, whose inputs are all
+registers, and lies in the read-ahead stage beside the cursor add.
+Residuals have no reset, and a residual is read as zero while its cursor
+is zero. A record completes at most one word.
+
+The read-ahead stage holds a record that would complete a word in a line
+that is still filled and unread, until the packing buffer frees that
+line. Words are therefore never written into a line that has not been
+read, whatever the state of ``line_ready``.
+
+A flush walks through the partitions from 0 to ``NUM_PARTITIONS - 1``, one
+per cycle. Each step writes the partition's partial word, if its cursor is
+not zero, queues the partition's current line as its closing line with
+``line_bits`` from 0 to 511 and moves the partition to its other line. A
+step waits like a record while its line is unread. A flush therefore holds
+each tile's packer for at least ``NUM_PARTITIONS`` cycles, and the closing
+lines mark the end of the flush in every partition's stream.
+
+6.4 Packing Buffer
+------------------
+
+Each partition owns 16 words of the packing buffer, as two lines of eight
+words. Even words are held in one SRAM and odd words in the other. Each
+SRAM has one write register. Writes take their SRAM in the cycle after the
+packer produces the word, and line reads use the cycles in which the SRAM
+has no write. Since the packer produces at most one word a cycle, a word
+always leaves its register in the next cycle, and one register per SRAM is
+the whole write queue.
+
+A filled line enters a FIFO of landed lines at the edge that writes its
+last word, so a read never overtakes a word still in a write register.
+That FIFO has ``2 x NUM_PARTITIONS`` entries, one for every line of the
+buffer, so it absorbs the burst in which every partition fills a line in
+step. Four lines at a time move from it to a read list. Each SRAM reads
+its four words of the lines in the list in its idle cycles, and the words
+are held in registers beside the macro. A line's slots are freed, and the
+packer may write them again, once both SRAMs have issued their last read
+of it.
+
+``cpart_tile_out`` loads the even and odd halves of a line separately and
+raises ``line_valid`` when both are present. Word ``k`` of the line is
+``line_data[64k+63:64k]``.
+
+With 48-bit records the packer completes 0.75 words per cycle. Each SRAM
+then sees 0.375 writes and, for 0.094 lines per cycle of four reads each,
+0.375 reads per cycle, 0.75 accesses per cycle in all.
+
+7 Memories
+==========
+
+Each tile holds four SRAMs and the top holds none. The instances are
+listed in the following table.
+
+=========================  =========  ===========================================
+Instance                   Words      Use
+=========================  =========  ===========================================
+``u_dict/u_ram_even``      256 x 64   dictionary entries of even index
+``u_dict/u_ram_odd``       256 x 64   dictionary entries of odd index
+``u_pbuf/u_ram_even``      256 x 64   packed words of even word index
+``u_pbuf/u_ram_odd``       256 x 64   packed words of odd word index
+=========================  =========  ===========================================
+
+The macro is ``fakeram_256x64``, 16.72 um by 42.00 um, with every pin on
+one long edge on M4. Inside the wrapper it is the instance ``u_macro``.
+Its read data appears in the cycle after a cycle with ``ce_in`` high and is
+used only in that cycle, because the model drives unknown values on
+``rd_out`` in other cycles. The macro's timing is given in the following
+table, from its typical view.
+
+===================  ==========  ===========  ================
+Arc                  Typical     Derated 10%  Use
+===================  ==========  ===========  ================
+Clock to ``rd_out``  218 ps      240 ps       read data
+Input setup          50 ps       55 ps        address, data
+===================  ==========  ===========  ================
+
+8 Timing Budgets
+================
+
+8.1 Port and Boundary Budgets
+-----------------------------
+
+The slow corner binds. The following table gives the time left inside
+the engine for each port path after the external budget and 27 ps of
+uncertainty. On-chip variation of 5% comes off these figures in addition.
+
+=====================================  ========================  ========
+Path                                   Derivation                Budget
+=====================================  ========================  ========
+``col_*`` pins to input registers      909 - 591 - 27            291 ps
+``col_ready`` register to pin          909 - 591 - 27            291 ps
+``line_ready`` pin to output clock     909 - 410 - 27            472 ps
+gate enable
+Output registers to ``line_*`` pins    909 - 410 - 27            472 ps
+``reg_*`` pins, on ``reg_clk``         4000 - 2000 - 27          1973 ps
+``rst_n`` to port registers            909 x 0.5 - 27            427 ps
+Tile input pin to tile register        909 x 0.4 - 27            337 ps
+Top register to tile input pin         909 x 0.6                 545 ps
+=====================================  ========================  ========
+
+The raw ``rst_n`` pin also clears ``col_ready``, ``line_valid`` and the
+register accesses, so those paths share its 427 ps. Run 002 found the path
+through the access qualifier into the counters of ``cpart_regs`` 100 ps
+short with wires estimated by fan-out.
+
+The column input budget is the tightest. It leaves a third of the cycle
+to capture 256 bits at the west pins, so the input registers are placed
+in a column beside the pins, and the data only fans out towards the
+eight tiles from there. ``line_ready`` is not registered at the pin (see
+section 5.4). It drives the enable of the clock gate of the output
+register, which is placed beside the east pins.
+
+The tile boundary is registered on both sides. The tile takes 40% of the
+period and the top 60%, because the top's side includes the wire from a
+spine stage or a merge stage to the tile's pin. The tile's constraints
+therefore set 545 ps of input and output delay on its signal ports.
+
+8.2 Internal Paths
+------------------
+
+The internal paths that the plan must hold within one cycle are given in
+the following table.
+
+==============================  ======================================================
+Path                            Plan
+==============================  ======================================================
+Input registers to tile FIFOs   hops of at most about 300 um, through the two
+                                spine stages
+SRAM read data                  240 ps derated clock to output, to a register
+                                beside the macro, leaving 642 ps (909 - 240 - 27)
+                                for the wire and the register's setup
+Packer update loop              about 700 ps at ``SS`` in LVT against 882 ps
+                                (909 - 27), leaving 182 ps for on-chip variation
+                                (about 35 ps) and the kit update (section 12).
+                                One select bit steers all 64 residual bits, which
+                                makes it the worst path by fan-out at some
+                                partition counts (Run 001)
+Tile lines to ``line_data``     one merge stage per tile column, about 150 um
+                                a hop
+``clk`` to ``reg_clk``          two-flop synchronizers, a maximum delay of one
+                                core period on each crossing
+==============================  ======================================================
+
+Placed timing at ``SS``, with scan flops, clock gates, on-chip variation
+and uncertainty, must be within about 5% of the period before routing
+starts. The frozen layout keeps slack on wire-dominated paths to absorb the
+capacitance rise of the kit update.
+
+8.3 Credit Round Trip and Throughput
+------------------------------------
+
+The credit round trip runs from the edge at which a tile pops a beat,
+which is also the edge at which its ``page_credit`` register rises, to the
+edge at which the next beat is written into that tile's FIFO. Credits
+travel west through the same spine stages as the page bus travels east.
+The steps are given in the following table.
+
+=====  ====================================  ====================================
+Edge   Tiles 2, 3, 6 and 7                   Tiles 0, 1, 4 and 5
+=====  ====================================  ====================================
+0      pop, ``page_credit`` rises            pop, ``page_credit`` rises
+1      east spine stage registers the        west spine stage registers the
+       credit                                credit
+2      west spine stage registers the        dispatch counts the credit and
+       credit                                registers the beat on the page bus
+3      dispatch counts the credit and        west spine stage
+       registers the beat on the page bus
+4      west spine stage                      beat written into the tile's FIFO
+5      east spine stage
+6      beat written into the tile's FIFO
+=====  ====================================  ====================================
+
+The round trip is therefore 6 cycles for the east tiles and 4 for the
+west tiles.
+
+The FIFO depth follows from the hardest full-rate case, 8-beat pages of
+32-bit values with every tile busy. A page then holds 64 values, or 64
+cycles of work for one tile, and the eight tiles together take one beat
+per cycle, the full rate of the column port. With a FIFO of 8 beats, the
+next page can be sent only after the tile's last pop, and the tile idles
+for the round trip of 4 to 6 cycles once a page. That gives at best
+8 x 64 / (64 + 4) = 7.53 values per cycle, below the specification's 7.6.
+
+With a 10-beat FIFO, dispatch has the 8 credits for the next page once the
+tile has popped six beats of the current page, while two beats (16
+cycles) of work remain. The next beat arrives within 6 cycles, so the tile
+does not wait, and the steady rate is 8 values per cycle. Narrower values
+give more cycles of work per beat and more margin. A data page longer than
+10 beats is legal, but it waits for an empty tile and holds the column
+stream while that tile drains, so full throughput is given for data pages
+of 1 to 8 beats only.
+
+8.4 Packing-Buffer Bursts
+-------------------------
+
+When the keys rotate through the partitions in step, all partitions
+complete their words and lines in the same few cycles. With one shared
+write queue, 48-bit records rotating through partitions 0 to 15 would
+give only 0.89 values per cycle per tile (7.1 for the engine). Writes
+therefore go ahead of line reads in each SRAM, and the burst of filled
+lines waits in the FIFO of landed lines, which holds every line of the
+buffer (section 6.4).
+
+9 Floorplan
+===========
+
+The plan sized both levels from cell estimates. The tile's outline has
+since been set from its first synthesis (Run 001: Tile Synthesis and Size
+Trials) and is frozen with the RTL. The top's sizes are still estimates,
+derived here from the tile's outline, and are replaced by the figures of
+the top's first placement.
+
+9.1 Tile
+--------
+
+The tile's area is set by its cells and SRAMs at 53% starting
+utilization. The plan took 24,000 cells at a mean of about 0.143 um2 (a
+quarter of them scan flops of 0.36 um2, the rest gates of about 0.07 um2).
+The first synthesis at 16 partitions gave 17,280 cells, with 7,833
+registers, and their area after the flops are swapped for scan flops sets
+the outline. The arithmetic is given in the following table, with the
+scan-flop area computed from the netlist of Run 001.
+
+=====================  ===============================  ============================
+Item                   Plan estimate                    First synthesis
+=====================  ===============================  ============================
+Standard cells         24,000 x 0.143 = 3,432 um2       3,602 um2 with scan flops
+                                                        (3,031 um2 as synthesized)
+SRAMs                  4 x 16.72 x 42.00 = 2,809 um2    2,809 um2
+Taps                   not counted                      about 25 um2
+Core at 53%            6,241 / 0.53 = 11,776 um2        6,436 / 0.53 = 12,140 um2
+Core at about 1.6:1    137 x 86 um                      140.29 x 86.40 um (2,598
+                                                        sites by 320 rows)
+=====================  ===============================  ============================
+
+The die is 142.45 um by 89.64 um. The core is inset by 2.16 um on the
+south edge, to leave room for the escapes of the pins, and by 1.08 um on
+the others. With 320 rows the core's north edge lies on the 0.048 um M4
+grid, so the SRAMs, flush with it, have every pin on an M4 track.
+
+The pins are on the south edge, the spine edge, on M5. The page bus
+inputs, ``page_credit``, the error pulses, the reset and the scan pins
+(336 in all) are in the west half, and the 529 line pins in the east half,
+following the spine's flow from west to east. Each half spans about 67 um,
+so the west pins take one M5 track in four (0.192 um) and the east pins
+one in two (0.096 um). The clock pin is at the middle of the edge.
+
+The SRAMs stand on the north edge, the dictionary pair in the west half
+above the unpack and hash logic, and the packing pair in the east half
+above the packer. Each pair faces its pins into a shared logic channel of
+20 um, so a pair is 16.72 + 20 + 16.72 = 53.4 um wide and the two pairs
+take 107 um of the 140 um core width. A 2 um keep-out around each SRAM
+leaves its pin front free for hold buffers and M4 escapes. The 44 um below
+the SRAMs hold the rows of logic. The tile routes signals on M2 to M6, and
+its supply pins are on M6.
+
+9.2 Top
+-------
+
+The north row of tiles is placed in R0 and the south row in MX, so one
+abstract serves all eight instances with their pins facing the spine.
+Tiles in a row stand 10 um apart, within the 12 um allowed for a plain
+channel.
+
+The spine's height is set by its widest cross-section, which is given in
+the following table.
+
+=============================================  =======
+Wires running east to west                     Count
+=============================================  =======
+Page bus (data, descriptor, flags, valids)     330
+Merge chain (data, tile, partition, bits,      532
+valid, ready)
+Credits, error pulses, configuration, status   about 40
+Total                                          about 900
+=============================================  =======
+
+The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5
+tracks per um together, of which about 26 per um are usable for signals
+after the power straps and via blockage. A 50 um spine gives about 1,300
+usable tracks, so the 900 wires take about 70% of them. The remainder is
+left for the wiring of the spine's own logic and for the connections to
+the tiles. The bus never folds back over itself, because both spine
+stages send it east. The top's own logic synthesized to 21,014 cells and
+3,243 um2 (Run 002: Top Synthesis), about a ninth of the spine's area, so
+the spine's height is set by its wires, not its cells.
+
+The die follows from the tiles, the spine and the port columns, as given
+in the following table. The plan's figures rest on its tile estimate, and
+the current ones on the tile's outline.
+
+==========  =======================================  ===========  ===========
+Dimension   Arithmetic                               Plan         Current
+==========  =======================================  ===========  ===========
+Width       15 + 4 x tile width + 3 x 10 + 20        613 um       635 um
+Height      tile height + 50 + tile height           222 um       229 um
+==========  =======================================  ===========  ===========
+
+The 15 um column at the west edge holds the column input registers, and
+the 20 um column at the east edge holds the line output registers. The top
+routes signals on M1 to M7, and M8 and M9 carry only power. The clock pins
+enter over the middle channel of the north row, so the clock root lies at
+the middle of the spine.
+
+10 Power
+========
+
+The grid of each level is given in the following table.
+
+=========  ================================================================
+Level      Grid
+=========  ================================================================
+Tile       rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M5 straps
+           at a 2.7 um pitch over the SRAMs joined to their M4 supply bars,
+           the M6 straps as supply pins
+Top        M7 straps at a 20 um pitch for each rail over the tiles, joined to
+           the tiles' M6, and a mesh on M8 and M9
+=========  ================================================================
+
+Each SRAM is taken at 3 mW, 12 mW in a tile. The static IR drop limit of
+3% per rail is shared out because the drops of the two levels add. The
+tile takes 1.0% (7 mV at 0.70 V) and the top 2.0% (14 mV).
+
+The chip feeds each rail at M9 points on a 50 um pitch, and these points
+are the sources of the top's IR analysis. The top counts each tile
+instance at the power of the tile's own run. The tile's run takes its
+sources where the top's M7 straps cross the tile's M6 straps, and not along
+the whole M6 pin, so the drop along M6 between straps is counted in the
+tile's share.
+
+11 Scan and Clock Gating
+========================
+
+Every flop is a scan flop. Every register group with an enable is clock
+gated through ``cpart_clock_gate``, whose test enable is ``scan_en``. A
+gated group with a synchronous reset is clocked while its local reset is
+active, because its reset would otherwise be lost. Groups without a reset
+(FIFO data, residuals, line registers) are gated by their enable alone.
+
+ASAP7's scan flop has only a QN output, so the chains invert. No chain
+ends on the first stage of a synchronizer. The chains are given in the
+following table.
+
+=====================  ==============  ==============================
+Chains                 Scan bits       Clock
+=====================  ==============  ==============================
+Tile ``t`` (0 to 7)    ``4t+3:4t``     ``clk``
+Top                    ``38:32``       ``clk``
+Top register port      ``39``          ``reg_clk``
+=====================  ==============  ==============================
+
+The RTL ties the top's own ``scan_out`` bits to 0 and passes the tiles'
+through. The chains are stitched in the layout.
+
+12 Kit Update ECO
+=================
+
+After RTL freeze the kit update bans every xp33 cell and the ``XOR2xp5``
+and ``XNOR2xp5`` cells in every Vt. It also raises wire capacitance per
+unit length by 12% on M1 to M3 and by 8% on M4 to M7, with resistance
+unchanged. A script derives the banned list from the installed Liberty
+files, and a scaled copy of the layer RC and of the extraction rules, into
+``build/`` when the design is built.
+
+The derivation is given in the following table (Run 003: Kit Update
+Derivation).
+
+============================  ================================================
+Item                          Result
+============================  ================================================
+Banned masters                128, 32 in each of LVT, RVT, SLVT and the SRAM
+                              flavour
+Mapped to one legal cell      56, same Liberty function
+Mapped to two legal cells     72, the 18 functions that exist only as xp33
+Layer capacitance             x 1.12 on M1 to M3, x 1.08 on M4 to M7
+Resistance                    unchanged
+============================  ================================================
+
+The frozen design is synthesized with the installed kit's cells, the xp33
+and xp5 sizes included, so the ECO has many instances to replace: 6,989
+in the tile (40% of its cells, Run 001) and 10,339 in the top (49%, Run
+002). Most banned cells have only wider legal sizes, so a swap in place
+cannot remove them. The ECO is a scripted stage
+on each frozen routed database, which proceeds as follows:
+
+1. Every banned master is mapped through a table, derived by script from
+   the Liberty functions, to one legal cell or to two legal cells.
+2. The changed cells are legalized incrementally inside the frozen
+   outline.
+3. Timing is repaired with the new RC.
+4. The touched nets are rerouted.
+5. The result is proved equal to the frozen netlist.
+
+The frozen tile keeps placement headroom for the growth, and its timing
+with the new RC is reported from the first placement on. The frozen RTL
+and scripts stay as they are, and any RTL or test change for the ECO is a
+patch applied to a copy. Each ECO sign-off configuration has the limits
+of its level and a ``[frozen]`` table with the tile's outline, pins and
+SRAM placement, and the top's floorplan. A project script checks that no
+banned instance is left at either level.
+
+13 Verification and Sign-Off
+============================
+
+13.1 Model and Testbench
+------------------------
+
+The reference model (``cpart_model_pkg``) follows the Thornbill-CPART
+Interface Description. The self-checking testbench ``cpart_tb`` drives the
+top, and the tile is tested where it stands, with ``u_tile0`` as the
+instance whose power is taken.
+
+Which tile takes a page depends on timing, so the checks do not depend on
+it. The scoreboard cuts the line stream at each flush. Between flushes,
+the records of each partition from all tiles together must equal the
+model's as a multiset, each tile must send exactly one closing line per
+partition on a flush, and the row offsets must rise within each tile's
+stream of a partition. A page is checked against every configuration that
+the interface allows it to use, and the runs flush often enough that
+offsets stay unique. The runs of the
+testbench are given in the following table.
+
+==================  ================================================================
+Run                 Case
+==================  ================================================================
+``workload``        150 data pages of 1 to 8 beats, mixed kinds and widths, then
+                    60 pages of 8 beats of 32-bit values with 48-bit records and
+                    keys that visit the partitions in turn, ``line_ready`` high.
+                    Prints ``FIGURE values_per_cycle`` and fails below 7.6
+``backpressure``    every value in one partition with ``line_ready`` low for long
+                    stretches, a flush followed at once by data with
+                    ``line_ready`` low, and ``line_ready`` toggling in four patterns
+``dictionary``      code pages queued ahead of reloads of every size and
+                    position, up to and past index 511
+``registers``       every register, and seed and field writes in mid-traffic
+``core_reset``      ``rst_n`` at its minimum length in each beat of a page, with
+                    the source continuing the page, and accesses right after
+``port_reset``      ``reg_rst_n`` at its minimum length in each phase of a
+                    transfer during column traffic, and a read right after
+``resets``          both resets at their minimum lengths after random traffic,
+                    alone and together, in each ``clk`` cycle of a transfer
+``errors``          short and long counts, reserved kinds, codes past the
+                    dictionary size, each followed by normal traffic
+``long_pages``      data pages of 11 to 64 beats among normal pages
+``wide_records``    48-bit records with rotating keys at full rate, then two hot
+                    partitions with ``line_ready`` slowed
+``flush_lines``     flushes with empty partitions, and lines filled exactly
+                    before a flush
+==================  ================================================================
+
+The workload's figure becomes ``bench_values_per_cycle``, which the top's
+limit holds at 7.6 or more. The RTL also carries assertions, among them
+that no line read meets a word still waiting to be written, that no word
+is written into an unread line and that no tile FIFO overflows.
+
+13.2 Sign-Off
+-------------
+
+The ``signoff`` command, configured in ``signoff/`` for the tile and the
+top, judges the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in both modes at ``SS`` and
+``FF`` with extracted parasitics, electrical limits, placement, routing,
+antennas, the power grid, static IR drop, DRC and LVS. The tile runs
+first and the top reads its views. The project's own checks cover the
+items in the following table, which the command does not measure.
+
+===================  ============================  ==================================
+Item                 Check                         Script
+===================  ============================  ==================================
+Floorplan            utilization, keep-outs, pin   ``scripts/check_floorplan.tcl``
+                     sides and order, macro        (``make tile-check``)
+                     orientation, layers
+Vt share             SLVT at most 32% of cells     ``scripts/vt_share.py``
+                     per level                     (``make vt-report``)
+Kit update           banned list, map and RC       ``scripts/kit_update.py``
+                     derived and checked           (``make kit-check``)
+Kit update           no banned instance at either  not yet written
+                     level after the ECO
+Scan                 shift simulation through      not yet written
+                     every chain
+Reset                four-state run, no control    not yet written
+                     output unknown after reset
+Flat timing          both levels' netlists and     not yet written
+                     parasitics together
+Tile boundary        clock skew and insertion      not yet written
+                     delay at the port registers
+===================  ============================  ==================================
+
+CI runs ``signoff run --only lock,design,bench`` at both levels, the flow
+through global placement of the tile, the equivalence of that netlist with
+the RTL, ``signoff run --early`` on each level and the floorplan check.
+The full build to GDS of both levels and both ECOs, with the whole
+sign-off and the checks above, runs outside CI. A target that is not met
+yet is listed with its figure in ``signoff/pending``.
