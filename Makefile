@@ -30,7 +30,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
 
 .PHONY: synth synth-tile synth-top synth-tile-trial equiv-tile kit-update kit-check \
         vt-report cell-report bench bench-top bench-tile early early-tile early-top ci \
-        early-tile-placed early-top-placed \
+        early-tile-placed early-top-placed signoff \
         equiv-tile-placed FORCE
 
 # ----------------------------- stamps -----------------------------
@@ -229,4 +229,19 @@ ci:
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include scripts/checks.mk
+
+# ---------------------------- sign-off ----------------------------
+
+# Every level from its sources to GDS, the whole sign-off of the tile and
+# then of the top (whose levels check reads the tile's run), and the
+# project's own checks. Each run writes build/signoff/NAME/.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) --no-print-directory synth-tile tile-final tile-abstract
+	$(MAKE) --no-print-directory synth-top top-final
+	signoff run signoff/cpart_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/cpart.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory checks
 
