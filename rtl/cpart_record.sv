@@ -30,10 +30,18 @@ module cpart_record (
   // Field widths
   // ------------------------------------------------------------------
 
-  logic [5:0] code_bits_q;
-  logic [5:0] row_bits_q;
-  logic [5:0] width_q;
-  logic       config_clk;
+  // The field masks are decoded when a configuration item passes, so the
+  // record path is only the AND, the shift by code_bits and the OR.
+  logic [5:0]  code_bits_q;
+  logic [5:0]  width_q;
+  logic [31:0] code_mask_q;
+  logic [31:0] row_mask_q;
+  logic [5:0]  config_code_bits;
+  logic [5:0]  config_row_bits;
+  logic        config_clk;
+
+  assign config_code_bits = hash_payload[37:32];
+  assign config_row_bits  = hash_payload[45:40];
 
   cpart_clock_gate u_config_gate (
     .clk         (clk),
@@ -45,12 +53,14 @@ module cpart_record (
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       code_bits_q <= 6'd16;
-      row_bits_q  <= 6'd16;
       width_q     <= 6'd32;
+      code_mask_q <= 32'h0000_FFFF;
+      row_mask_q  <= 32'h0000_FFFF;
     end else begin
-      code_bits_q <= hash_payload[37:32];
-      row_bits_q  <= hash_payload[45:40];
-      width_q     <= hash_payload[37:32] + hash_payload[45:40];
+      code_bits_q <= config_code_bits;
+      width_q     <= config_code_bits + config_row_bits;
+      code_mask_q <= config_code_bits[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << config_code_bits[4:0]);
+      row_mask_q  <= config_row_bits[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << config_row_bits[4:0]);
     end
   end
 
@@ -60,16 +70,11 @@ module cpart_record (
 
   logic [31:0] value;
   logic [31:0] row;
-  logic [31:0] code_mask;
-  logic [31:0] row_mask;
   logic [47:0] record;
 
-  assign value = hash_payload[31:0];
-  assign row   = hash_payload[63:32];
-
-  assign code_mask = code_bits_q[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << code_bits_q[4:0]);
-  assign row_mask  = row_bits_q[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << row_bits_q[4:0]);
-  assign record    = 48'({32'd0, value & code_mask} | ({32'd0, row & row_mask} << code_bits_q));
+  assign value  = hash_payload[31:0];
+  assign row    = hash_payload[63:32];
+  assign record = 48'({32'd0, value & code_mask_q} | ({32'd0, row & row_mask_q} << code_bits_q));
 
   // ------------------------------------------------------------------
   // Output registers

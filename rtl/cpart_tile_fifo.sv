@@ -42,10 +42,10 @@ module cpart_tile_fifo (
   // Each entry drives its share of the head and next read ports, already
   // masked by its select bit, so the ports are a plain OR over the entries.
   logic [DEPTH-1:0][255:0] head_data_terms;
-  logic [DEPTH-1:0][63:0]  head_desc_terms;
-  logic [DEPTH-1:0]        head_first_terms;
-  logic [DEPTH-1:0]        head_last_terms;
   logic [DEPTH-1:0][31:0]  next_word_terms;
+  logic [DEPTH-1:0][63:0]  next_desc_terms;
+  logic [DEPTH-1:0]        next_first_terms;
+  logic [DEPTH-1:0]        next_last_terms;
 
   // The page bus lands here straight from the tile pins, so each entry
   // takes it under its own clock gate with no mux in front.
@@ -71,10 +71,10 @@ module cpart_tile_fifo (
     end
 
     assign head_data_terms[entry]  = data_q & {256{read_select_q[entry]}};
-    assign head_desc_terms[entry]  = desc_q & {64{read_select_q[entry]}};
-    assign head_first_terms[entry] = first_q & read_select_q[entry];
-    assign head_last_terms[entry]  = last_q & read_select_q[entry];
     assign next_word_terms[entry]  = data_q[31:0] & {32{next_select[entry]}};
+    assign next_desc_terms[entry]  = desc_q & {64{next_select[entry]}};
+    assign next_first_terms[entry] = first_q & next_select[entry];
+    assign next_last_terms[entry]  = last_q & next_select[entry];
   end
 
   // ------------------------------------------------------------------
@@ -110,19 +110,58 @@ module cpart_tile_fifo (
   // Read ports
   // ------------------------------------------------------------------
 
+  logic [63:0] next_desc;
+  logic        next_first;
+  logic        next_last;
+
   always_comb begin
     head_data = '0;
-    head_desc = '0;
     next_word = '0;
+    next_desc = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       head_data = head_data | head_data_terms[entry];
-      head_desc = head_desc | head_desc_terms[entry];
       next_word = next_word | next_word_terms[entry];
+      next_desc = next_desc | next_desc_terms[entry];
     end
   end
 
-  assign head_first = |head_first_terms;
-  assign head_last  = |head_last_terms;
+  assign next_first = |next_first_terms;
+  assign next_last  = |next_last_terms;
+
+  // The page walker decides its pop from the head flags and descriptor
+  // within the cycle, so these come from a register beside it instead of
+  // through the ten-way read mux. The register takes the following entry
+  // on a pop, or the pins when the beat lands in an empty head.
+  logic [63:0] head_desc_q;
+  logic        head_first_q;
+  logic        head_last_q;
+  logic        head_from_pins;
+  logic        head_clk;
+
+  assign head_from_pins = pop ? (count_q < 4'd2) : (count_q == 4'd0);
+
+  cpart_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (push_valid | pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_pins) begin
+      head_desc_q  <= push_desc;
+      head_first_q <= push_first;
+      head_last_q  <= push_last;
+    end else if (pop) begin
+      head_desc_q  <= next_desc;
+      head_first_q <= next_first;
+      head_last_q  <= next_last;
+    end
+  end
+
+  assign head_desc  = head_desc_q;
+  assign head_first = head_first_q;
+  assign head_last  = head_last_q;
   assign head_valid = (count_q != 4'd0);
   assign next_valid = (count_q > 4'd1);
 

@@ -43,7 +43,6 @@ module cpart_unpack (
   localparam logic [1:0] CLASS_DATA   = 2'd0;
   localparam logic [1:0] CLASS_LOAD   = 2'd1;
   localparam logic [1:0] CLASS_SINGLE = 2'd2;
-  localparam logic [1:0] CLASS_NONE   = 2'd3;
 
   logic advance;
 
@@ -100,16 +99,13 @@ module cpart_unpack (
       start_class = CLASS_DATA;
     end else if (desc_kind == KIND_LOAD) begin
       start_class = CLASS_LOAD;
-    end else if ((desc_kind == KIND_FLUSH) | (desc_kind == KIND_CONFIG)) begin
-      start_class = CLASS_SINGLE;
     end else begin
-      start_class = CLASS_NONE;
+      start_class = CLASS_SINGLE;
     end
   end
 
   // Page fields in effect this cycle, from the descriptor on a first beat
   logic [4:0]  width_m1;
-  logic [15:0] remaining;
   logic [7:0]  bit_pos;
   logic [31:0] row;
   logic [13:0] beat_index;
@@ -117,7 +113,6 @@ module cpart_unpack (
   logic [1:0]  page_class;
 
   assign width_m1   = start ? desc_width_m1 : width_m1_q;
-  assign remaining  = start ? desc_count : remaining_q;
   assign bit_pos    = start ? 8'd0 : bit_pos_q;
   assign row        = start ? desc_first : row_q;
   assign beat_index = start ? 14'd0 : beat_index_q;
@@ -128,23 +123,45 @@ module cpart_unpack (
   // Value step
   // ------------------------------------------------------------------
 
-  logic       values_mode;
-  logic [8:0] end_sum;
-  logic       straddle;
-  logic       beat_end;
-  logic       have_values;
-  logic       final_value;
-  logic       value_wait;
-  logic       produce;
-  logic       values_pop;
+  // The first value of a page starts at bit 0 and never reaches the end of
+  // the beat, so the start and continue cases are decoded side by side and
+  // the adder stays off the descriptor path.
+  logic        values_mode;
+  logic [8:0]  end_sum;
+  logic        straddle;
+  logic        beat_end;
+  logic        have_values;
+  logic        final_value;
+  logic        value_wait;
+  logic        produce;
+  logic        values_pop;
+  logic [7:0]  bit_pos_next;
+  logic [15:0] remaining_less;
+  logic [31:0] row_next;
+  logic [13:0] beat_index_next;
 
   assign values_mode = start_values | (in_page_q & ~load_mode_q & head_valid);
 
-  assign end_sum     = {1'b0, bit_pos} + {4'd0, width_m1} + 9'd1;
-  assign straddle    = end_sum[8] & (end_sum[7:0] != 8'd0);
-  assign beat_end    = (end_sum == 9'd256);
-  assign have_values = (remaining != 16'd0);
-  assign final_value = (remaining == 16'd1);
+  assign end_sum     = {1'b0, bit_pos_q} + {4'd0, width_m1_q} + 9'd1;
+  assign straddle    = ~start & end_sum[8] & (end_sum[7:0] != 8'd0);
+  assign beat_end    = ~start & (end_sum == 9'd256);
+  assign have_values = start ? (desc_count != 16'd0) : (remaining_q != 16'd0);
+  assign final_value = start ? (desc_count == 16'd1) : (remaining_q == 16'd1);
+
+  assign bit_pos_next   = start ? {3'd0, desc_width_m1} + 8'd1 : end_sum[7:0];
+  assign remaining_less = start ? desc_count - 16'd1 : remaining_q - 16'd1;
+  assign row_next       = start ? desc_first + 32'd1 : row_q + 32'd1;
+
+  // Beat index saturates, so an overlong page still reads as a length error
+  always_comb begin
+    if (start) begin
+      beat_index_next = 14'd1;
+    end else if (beat_index_q == 14'h3FFF) begin
+      beat_index_next = beat_index_q;
+    end else begin
+      beat_index_next = beat_index_q + 14'd1;
+    end
+  end
 
   // A value that runs into the next beat waits for it, unless this is the
   // last beat, in which case the value is missing and the page ends.
@@ -237,19 +254,19 @@ module cpart_unpack (
       remaining_q <= desc_count;
     end else if (load_step) begin
       remaining_q <= remaining_after_pair;
-    end else if (values_mode) begin
-      remaining_q <= produce ? remaining - 16'd1 : remaining;
+    end else if (produce) begin
+      remaining_q <= remaining_less;
     end else if (start) begin
       remaining_q <= 16'd0;
     end
 
     if (produce) begin
-      bit_pos_q <= end_sum[7:0];
-      row_q     <= row + 32'd1;
+      bit_pos_q <= bit_pos_next;
+      row_q     <= row_next;
     end
 
     if (pop) begin
-      beat_index_q <= (beat_index == 14'h3FFF) ? beat_index : beat_index + 14'd1;
+      beat_index_q <= beat_index_next;
     end else begin
       beat_index_q <= beat_index;
     end
@@ -284,22 +301,22 @@ module cpart_unpack (
   assign pick_high  = pair_q ? head_data[255:192] : head_data[127:64];
   assign pick_any   = produce | load_emit | start_load | start_flush | start_config;
 
-  logic         p_value_q;
-  logic         p_code_q;
-  logic         p_load_q;
-  logic         p_size_q;
-  logic         p_flush_q;
-  logic         p_config_q;
-  logic [63:0]  p_low_q;
-  logic [63:0]  p_high_q;
-  logic [4:0]   p_shift_q;
-  logic [4:0]   p_width_m1_q;
-  logic [31:0]  p_row_q;
-  logic         p_swap_q;
-  logic         p_write_even_q;
-  logic         p_write_odd_q;
-  logic [7:0]   p_addr_even_q;
-  logic [7:0]   p_addr_odd_q;
+  logic        p_value_q;
+  logic        p_code_q;
+  logic        p_load_q;
+  logic        p_size_q;
+  logic        p_flush_q;
+  logic        p_config_q;
+  logic [63:0] p_low_q;
+  logic [63:0] p_high_q;
+  logic [4:0]  p_shift_q;
+  logic [4:0]  p_width_m1_q;
+  logic [31:0] p_row_q;
+  logic        p_swap_q;
+  logic        p_write_even_q;
+  logic        p_write_odd_q;
+  logic [7:0]  p_addr_even_q;
+  logic [7:0]  p_addr_odd_q;
 
   logic pick_flag_clk;
   logic pick_low_clk;
@@ -450,10 +467,10 @@ module cpart_unpack (
 
   always_ff @(posedge item_high_clk) begin
     item_high_q     <= data_high;
-    item_write_even   <= p_write_even_q;
-    item_write_odd    <= p_write_odd_q;
-    item_addr_even    <= p_addr_even_q;
-    item_addr_odd     <= p_addr_odd_q;
+    item_write_even <= p_write_even_q;
+    item_write_odd  <= p_write_odd_q;
+    item_addr_even  <= p_addr_even_q;
+    item_addr_odd   <= p_addr_odd_q;
   end
 
   always_ff @(posedge item_size_clk) begin
@@ -466,16 +483,18 @@ module cpart_unpack (
   // Length check
   // ------------------------------------------------------------------
 
-  // The expected beat count needs a multiply, so the check runs two
+  // The expected beat count needs a multiply, so the check runs three
   // cycles behind the page end, off the value path.
   logic        check_valid_q;
   logic [1:0]  check_class_q;
   logic [15:0] check_count_q;
   logic [4:0]  check_width_m1_q;
   logic [13:0] check_beat_q;
-  logic        compare_valid_q;
-  logic [13:0] compare_expected_q;
-  logic [13:0] compare_beat_q;
+  logic        total_valid_q;
+  logic [1:0]  total_class_q;
+  logic [15:0] total_count_q;
+  logic [21:0] total_bits_q;
+  logic [13:0] total_beat_q;
 
   logic [21:0] total_bits;
   logic [13:0] data_last;
@@ -483,29 +502,19 @@ module cpart_unpack (
   logic [13:0] expected_last;
 
   assign total_bits = {6'd0, check_count_q} * ({17'd0, check_width_m1_q} + 22'd1);
-  assign data_last  = (total_bits == 22'd0) ? 14'd0 : 14'((total_bits - 22'd1) >> 8);
-  assign load_last  = (check_count_q == 16'd0) ? 14'd0 : 14'((check_count_q - 16'd1) >> 2);
-
-  always_comb begin
-    case (check_class_q)
-      CLASS_DATA: expected_last = data_last;
-      CLASS_LOAD: expected_last = load_last;
-      default:    expected_last = 14'd0;
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_valid_q   <= 1'b0;
-      compare_valid_q <= 1'b0;
+      check_valid_q <= 1'b0;
+      total_valid_q <= 1'b0;
     end else begin
-      check_valid_q   <= page_end & (page_class != CLASS_NONE);
-      compare_valid_q <= check_valid_q;
+      check_valid_q <= page_end;
+      total_valid_q <= check_valid_q;
     end
   end
 
   logic check_clk;
-  logic compare_clk;
+  logic total_clk;
 
   cpart_clock_gate u_check_gate (
     .clk         (clk),
@@ -514,11 +523,11 @@ module cpart_unpack (
     .gated_clk   (check_clk)
   );
 
-  cpart_clock_gate u_compare_gate (
+  cpart_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (check_valid_q),
     .test_enable (scan_en),
-    .gated_clk   (compare_clk)
+    .gated_clk   (total_clk)
   );
 
   always_ff @(posedge check_clk) begin
@@ -528,11 +537,24 @@ module cpart_unpack (
     check_beat_q     <= beat_index;
   end
 
-  always_ff @(posedge compare_clk) begin
-    compare_expected_q <= expected_last;
-    compare_beat_q     <= check_beat_q;
+  always_ff @(posedge total_clk) begin
+    total_class_q <= check_class_q;
+    total_count_q <= check_count_q;
+    total_bits_q  <= total_bits;
+    total_beat_q  <= check_beat_q;
   end
 
-  assign length_error = compare_valid_q & (compare_expected_q != compare_beat_q);
+  assign data_last = (total_bits_q == 22'd0) ? 14'd0 : 14'((total_bits_q - 22'd1) >> 8);
+  assign load_last = (total_count_q == 16'd0) ? 14'd0 : 14'((total_count_q - 16'd1) >> 2);
+
+  always_comb begin
+    case (total_class_q)
+      CLASS_DATA: expected_last = data_last;
+      CLASS_LOAD: expected_last = load_last;
+      default:    expected_last = 14'd0;
+    endcase
+  end
+
+  assign length_error = total_valid_q & (expected_last != total_beat_q);
 
 endmodule
