@@ -27,6 +27,13 @@ pnr_script = $(PNR) -exit -no_init -no_splash -threads $(1) $(2)
 
 SIM            := poppy
 SIM_VERSION    := $(shell $(SIM) --version 2>/dev/null)
+SIM_THREADS    ?= 4
+
+# File list, top module, include folder, seed. Runs are four-state from
+# an unknown start. The kit's cell models time their pins through
+# specify blocks, which are left out.
+sim_run = $(SIM) sim -f $(1) --top $(2) -I $(3) --seed $(4) --threads $(SIM_THREADS) \
+          --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify
 
 # -------------------------- equivalence ---------------------------
 
