@@ -176,11 +176,15 @@ cell-report: $(TILE_SYNTH_DIR)/synth.v $(TOP_SYNTH_DIR)/synth.v
 
 bench: bench-top bench-tile
 
+# The bench passes, so coverage and mutants run with it.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_JOBS   ?= 8
+
 bench-top:
-	signoff run signoff/cpart.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+	signoff run signoff/cpart.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-top
 
 bench-tile:
-	signoff run signoff/cpart_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench-tile
+	signoff run signoff/cpart_tile.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-tile
 
 # ------------------------- early sign-off -------------------------
 

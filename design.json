@@ -76,7 +76,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/cpart_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "cpart_tile"
   ],
   "platform": "asap7",
   "flow": null,

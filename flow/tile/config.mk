@@ -83,3 +83,26 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_DETAIL_PLACE_TCL  = $(TILE_FLOW_DIR)/place_report.tcl
+
+# --------------------------- clock tree ---------------------------
+
+# The SRAM clock pins join the register tree after it is built, and the
+# port budgets are taken again from the tree before repair.
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_FLOW_SDC          = $(PROJECT_DIR)/constraints/cpart_tile_flow.sdc
+export TILE_CLOCK_LAYER       = M5
+
+# Hold is repaired at the fast corner with 10 ps in hand, which covers
+# the few picoseconds that the tile loses when timed flat in the top.
+export HOLD_SLACK_MARGIN      = 10
+
+# ---------------------------- routing -----------------------------
+
+export MIN_CLK_ROUTING_LAYER  = M4
+
+# ----------------------------- finish -----------------------------
+
+# The SRAM has no layout in the kit, so the GDS holds it as an empty cell.
+export GDS_ALLOW_EMPTY        = fakeram_256x64

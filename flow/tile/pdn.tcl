@@ -19,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 straps are 0.216 um wide. The rows above the last M6 strap hang
+# 3.4 um off it on M5 alone, and at 0.12 um they lost 6 to 9 mV there.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -41,6 +43,6 @@ add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.064 0.322}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {1.0 1.0 1.0 1.0}
 
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.064 0.072}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.064 0.322}

@@ -3,7 +3,10 @@
 # Tile layout stages, views and checks
 # ------------------------------------------------------------------
 
-.PHONY: tile-floorplan tile-place tile-abstract tile-whatif tile-check tile-picture tile-place-checks
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-whatif \
+        tile-check tile-picture tile-place-checks
+
+-include tools/layout.mk
 
 TILE_FLOW          := flow/tile
 TILE_OUT           := $(BUILD)/cpart_tile
@@ -14,6 +17,7 @@ TILE_LOGS          := $(TILE_OUT)/logs
 TILE_SDC           := constraints/cpart_tile_func.sdc
 TILE_THREADS       ?= 4
 TILE_PLACE_THREADS ?= 8
+TILE_ROUTE_THREADS ?= 8
 
 # The stock flow, with the tile's settings and this build folder
 tile_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -76,6 +80,77 @@ $(TILE_OUT)/3_place.def: $(TILE_OUT)/place.stamp $(TILE_OUT)/2_floorplan.def
 
 tile-place: $(TILE_OUT)/3_place.def $(TILE_OUT)/3_place.png
 
+# ---------------------------- clock tree --------------------------
+
+TILE_CTS_INPUTS := $(TILE_OUT)/place.stamp $(TILE_FLOW)/cts_prepare.tcl $(TILE_FLOW)/cts_repair.tcl \
+                   $(TILE_SDC) constraints/cpart_tile_flow.sdc tools/layout.mk $(TILE_FLOW)/stage_report.tcl
+
+$(TILE_OUT)/cts.stamp: FORCE $(TILE_OUT)/place.stamp
+	$(call tile_stamp,$(TILE_CTS_INPUTS),echo '$(TILE_CTS_ARGS)'; $(call tile_sections,clock tree))
+
+$(TILE_OUT)/4_cts.def: $(TILE_OUT)/cts.stamp $(TILE_OUT)/3_place.def
+	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(call tile_flow,$(TILE_THREADS),do-cts CTS_ARGS="$(TILE_CTS_ARGS)") > $(TILE_LOGS)/cts.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/cts.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/stage_report.tcl,$(TILE_OUT)/reports/cts_timing.rpt,, \
+	    REPORT_STAGE=4_cts REPORT_FILE=$(TILE_OUT_REAL)/reports/cts_timing.rpt)
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$@,,$(call tile_def,4_cts))
+
+tile-cts: $(TILE_OUT)/4_cts.def
+
+# ------------------------- global route ---------------------------
+
+# Detailed routing starts only from a global route without overflow,
+# which the router refuses anyway, and with setup within 5% of the
+# period, which the report marks as ready.
+$(TILE_OUT)/grt.stamp: FORCE $(TILE_OUT)/cts.stamp
+	$(call tile_stamp,$(TILE_OUT)/cts.stamp $(TILE_ROUTE_HOOK),$(call tile_sections,routing))
+
+$(TILE_OUT)/5_1_grt.def: $(TILE_OUT)/grt.stamp $(TILE_OUT)/4_cts.def
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(call tile_flow,$(TILE_THREADS),do-grt) > $(TILE_LOGS)/grt.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/grt.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/stage_report.tcl,$(TILE_OUT)/reports/grt_timing.rpt,, \
+	    REPORT_STAGE=5_1_grt REPORT_FILE=$(TILE_OUT_REAL)/reports/grt_timing.rpt)
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$@,,$(call tile_def,5_1_grt))
+
+tile-grt: $(TILE_OUT)/5_1_grt.def
+
+# ------------------------- detailed route -------------------------
+
+$(TILE_OUT)/5_route.def: $(TILE_OUT)/5_1_grt.def
+	grep -q '^ready' $(TILE_OUT)/reports/grt_timing.rpt \
+	    || { head -8 $(TILE_OUT)/reports/grt_timing.rpt; exit 1; }
+	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
+	$(call tile_flow,$(TILE_ROUTE_THREADS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    $(if $(TILE_ROUTE_HOOK),POST_DETAIL_ROUTE_TCL=$(abspath $(TILE_ROUTE_HOOK)))) \
+	    > $(TILE_LOGS)/route.log 2>&1 || { tail -20 $(TILE_LOGS)/route.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/write_def.tcl,$@,,$(call tile_def,5_route))
+
+tile-route: $(TILE_OUT)/5_route.def $(TILE_OUT)/5_route.png
+
+# ----------------------------- finish -----------------------------
+
+# The final DEF and netlist are written by the router's own session and
+# the GDS is streamed from that DEF by the open layout tool.
+$(TILE_OUT)/final.stamp: FORCE $(TILE_OUT)/grt.stamp
+	$(call tile_stamp,$(TILE_OUT)/grt.stamp $(TILE_FLOW)/stage_report.tcl,$(call tile_sections,finish))
+
+$(TILE_OUT)/6_final.def: $(TILE_OUT)/final.stamp $(TILE_OUT)/5_route.def
+	rm -f $(TILE_RESULTS)/6_*
+	$(call tile_flow,$(TILE_THREADS),do-finish) > $(TILE_LOGS)/finish.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/finish.log; exit 1; }
+	$(call tile_flow,$(TILE_THREADS),do-gds) > $(TILE_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
+	$(call tile_run,$(TILE_FLOW)/stage_report.tcl,$(TILE_OUT)/reports/final_timing.rpt,, \
+	    REPORT_STAGE=6_final REPORT_FILE=$(TILE_OUT_REAL)/reports/final_timing.rpt)
+	cp $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.gds $(TILE_OUT)/
+	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE_OUT)/6_final.gds $(TILE_OUT)/6_final.v: $(TILE_OUT)/6_final.def
+
+tile-final: $(TILE_OUT)/6_final.def $(TILE_OUT)/6_final.png doc/img/cpart_tile_routed.png
+
 # ----------------------------- picture ----------------------------
 
 # Pictures come from the open layout tool, which reads the DEF.
@@ -92,16 +167,27 @@ $(TILE_OUT)/%.png: $(TILE_OUT)/%.def
 
 tile-picture: $(TILE_OUT)/2_floorplan.png $(TILE_OUT)/3_place.png
 
+# The routed picture for the documents shows the signal wires, at about
+# 800 pixels across.
+doc/img/cpart_tile_routed.png: $(TILE_OUT)/6_final.def $(TILE_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	PICTURE_LEFS="$(TILE_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 \
+	    PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(TILE_THREADS) $(TILE_FLOW)/picture.tcl \
+	    > $(TILE_LOGS)/cpart_tile_routed.png.log 2>&1
+	test -s $@
+
 # ----------------------------- views ------------------------------
 
 # One session a corner, as views from several loaded corners mix their
 # clock-to-output delays. The timing views come from the SDC without its
 # driving cells, which the model would count into every arc.
 TILE_ABSTRACT := $(TILE_OUT)/abstract
-TILE_ABSTRACT_STAGE ?= 3_place
+TILE_ABSTRACT_STAGE ?= 6_final
 
 $(TILE_OUT)/abstract.stamp: FORCE $(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def
-	$(call tile_stamp,$(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def $(TILE_FLOW)/abstract.tcl,echo $(TILE_ABSTRACT_STAGE))
+	$(call tile_stamp,$(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def $(TILE_FLOW)/abstract.tcl scripts/pin_order.py,echo $(TILE_ABSTRACT_STAGE))
 
 $(TILE_ABSTRACT)/cpart_tile.lef: $(TILE_OUT)/abstract.stamp
 	mkdir -p $(@D)
@@ -115,6 +201,7 @@ $(TILE_ABSTRACT)/cpart_tile.lef: $(TILE_OUT)/abstract.stamp
 	        ABSTRACT_LEF=$(TILE_OUT_REAL)/abstract/cpart_tile.lef) || exit 1; \
 	done
 	test -s $@
+	$(PYTHON) scripts/pin_order.py $@ > $(@D)/cpart_tile_pin_order.txt
 
 tile-abstract: $(TILE_ABSTRACT)/cpart_tile.lef
 

@@ -98,7 +98,42 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_report.tcl
 
+# --------------------------- clock tree ---------------------------
+
+# The tree builder reads each tile's insertion delay from its timing
+# view and starts the tile's branch that much earlier, so the flops on
+# both sides of a tile boundary see the same edge. Its options come from
+# the make call, with a skew bound that keeps the port registers near
+# the mean arrival that the port budgets count from.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/tools/top_cts.tcl
+
+# Timing repair waits for the port delays to be set again against the
+# built tree, so it runs in the hook after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/cpart_func.sdc
+
+# Margins in ps, at the slow corner for setup and the fast one for hold
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 8
+export TNS_END_PERCENT        = 100
+
+# ----------------------------- routing ----------------------------
+
+# Signals and clocks keep to MIN_ROUTING_LAYER to MAX_ROUTING_LAYER of
+# the floorplan (M2 to M7), under the M8 and M9 supply mesh. Global
+# routing repairs timing once more on its own parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_report.tcl
+
 # --------------------------- finishing ----------------------------
+
+# The tile's GDS is merged into the top's, in place of its abstract.
+# The SRAM inside it has no layout in the kit and stays an empty cell,
+# as in the tile's own GDS.
+TILE_GDS                     ?= $(PROJECT_DIR)/build/cpart_tile/6_final.gds
+export ADDITIONAL_GDS         = $(wildcard $(TILE_GDS))
+export GDS_ALLOW_EMPTY        = fakeram_256x64$(if $(wildcard $(TILE_GDS)),,|cpart_tile)
 
 # The platform gives M8 and M9 no resistance, which stops the flow's
 # own drop analysis.

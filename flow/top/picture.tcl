@@ -20,4 +20,10 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+# A width in pixels, where given, takes the place of the resolution
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  lappend options -width $::env(PICTURE_WIDTH)
+} else {
+  lappend options -resolution 0.25
+}
+save_image {*}$options $::env(PICTURE_PNG)

@@ -3,7 +3,8 @@
 # Top layout stages, feed points and checks
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-place top-check top-sources top-picture top-place-checks
+.PHONY: top-floorplan top-place top-check top-sources top-picture top-place-checks \
+        top-cts top-grt top-route top-final top-routed-picture
 
 TOP_FLOW          := flow/top
 TOP_OUT           := $(BUILD)/cpart
@@ -99,6 +100,71 @@ $(TOP_OUT)/reports/congestion.rpt: $(TOP_OUT)/3_place.def $(TOP_FLOW)/congestion
 
 top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/congestion.rpt
 
+# ---------------------------- clock tree --------------------------
+
+-include tools/layout.mk
+
+TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/layout.mk \
+                  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
+
+$(TOP_OUT)/cts.stamp: FORCE $(TOP_OUT)/place.stamp
+	$(call top_stamp,$(TOP_CTS_INPUTS),echo '$(TOP_CTS_ARGS)'; $(call top_sections,clock tree))
+
+$(TOP_OUT)/4_cts.def: $(TOP_OUT)/cts.stamp $(TOP_OUT)/3_place.def
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call top_flow,do-cts CTS_ARGS="$(TOP_CTS_ARGS)") > $(TOP_LOGS)/cts.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/cts.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,4_cts))
+
+top-cts: $(TOP_OUT)/4_cts.def
+
+# ----------------------------- routing ----------------------------
+
+# Global routing with its repair, then detailed routing and filler
+# cells. The flow stops at a global route that leaves overflow, so
+# detailed routing starts only from one without.
+TOP_GRT_INPUTS := $(TOP_OUT)/cts.stamp $(TOP_FLOW)/route_report.tcl
+
+$(TOP_OUT)/grt.stamp: FORCE $(TOP_OUT)/cts.stamp
+	$(call top_stamp,$(TOP_GRT_INPUTS),$(call top_sections,routing))
+
+$(TOP_OUT)/5_1_grt.def: $(TOP_OUT)/grt.stamp $(TOP_OUT)/4_cts.def
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call top_flow,do-5_1_grt) > $(TOP_LOGS)/grt.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/grt.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_1_grt))
+
+top-grt: $(TOP_OUT)/5_1_grt.def
+
+$(TOP_OUT)/5_route.def: $(TOP_OUT)/5_1_grt.def
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	    > $(TOP_LOGS)/route.log 2>&1 || { tail -20 $(TOP_LOGS)/route.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_route))
+
+top-route: $(TOP_OUT)/5_route.def
+
+# ---------------------------- finishing ---------------------------
+
+# Final database, netlist and DEF, then the GDS with the tile's GDS
+# merged in. These are the files that sign-off reads.
+TOP_FINAL_INPUTS := $(TOP_OUT)/grt.stamp $(TOP_FLOW)/supply_rc.tcl \
+                    $(wildcard $(BUILD)/cpart_tile/6_final.gds)
+
+$(TOP_OUT)/final.stamp: FORCE $(TOP_OUT)/grt.stamp
+	$(call top_stamp,$(TOP_FINAL_INPUTS),$(call top_sections,finishing))
+
+$(TOP_OUT)/6_final.def: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_route.def
+	rm -f $(TOP_RESULTS)/6_* $@ $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef
+	$(call top_flow,do-finish) > $(TOP_LOGS)/final.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/final.log; exit 1; }
+	$(call top_flow,do-gds) > $(TOP_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/
+	cp $(TOP_RESULTS)/6_final.def $@
+
+top-final: $(TOP_OUT)/6_final.def doc/img/cpart_routed.png
+
 # ----------------------------- picture ----------------------------
 
 # Pictures come from the open layout tool, which reads the DEF.
@@ -114,6 +180,17 @@ $(TOP_OUT)/%.png: $(TOP_OUT)/%.def $(TOP_FLOW)/picture.tcl
 	test -s $@
 
 top-picture: $(TOP_OUT)/2_floorplan.png $(TOP_OUT)/3_place.png
+
+# The README's picture of the routed top, about 800 pixels wide
+doc/img/cpart_routed.png: $(TOP_OUT)/6_final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(TOP_THREADS) \
+	    $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/cpart_routed.png.log 2>&1
+	test -s $@
+
+top-routed-picture: doc/img/cpart_routed.png
 
 # ------------------------------ check -----------------------------
 
