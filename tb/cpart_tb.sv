@@ -104,6 +104,7 @@ module cpart_tb;
 
   // column monitor
   bit               page_open;
+  bit               inner_first_sent;
   logic [63:0]      page_desc;
   logic [255:0]     page_beats[$];
   realtime          page_start;
@@ -239,9 +240,10 @@ module cpart_tb;
           page_open = 0;
         end else begin
           count_beats++;
-          if (col_first) begin
-            if (page_open)
+          if (col_first && page_open) begin
+            if (!inner_first_sent)
               bench_error("bench stream starts a page inside another");
+          end else if (col_first) begin
             page_open = 1;
             page_desc = col_desc;
             page_beats.delete();
@@ -324,6 +326,11 @@ module cpart_tb;
           bench_error("reg_ack fell while reg_req was still high");
         if (reg_ack === 1'b1 && ack_prev === 1'b1 && reg_write === 1'b0 && reg_rdata !== rdata_prev)
           bench_error("reg_rdata changed while reg_ack was high");
+
+        // An acknowledge given before edge 0 of rst_n is back within four reg_clk cycles
+        if (reg_ack === 1'b1 && ack_prev !== 1'b1 && rst_n !== 1'b1 && core_armed && !core_prev_sample &&
+            $realtime - core_edge0_time > 4.0 * REG_PERIOD_NS)
+          bench_error("reg_ack rose for a request that was pending while rst_n was low");
       end
     end
     if (edge0) begin
@@ -731,13 +738,13 @@ module cpart_tb;
     send_page(desc, beats, gap_percent);
   endtask
 
-  task automatic send_dictionary(int first, ref logic [63:0] entries[$], input int gap_percent = 0,
+  task automatic send_dictionary(longint first, ref logic [63:0] entries[$], input int gap_percent = 0,
                                  input int beat_count = 0);
     logic [255:0] beats[$];
     logic [63:0]  desc;
     int           count;
     count = entries.size();
-    desc = make_desc(KIND_DICT, $urandom_range(1, 32), count, first);
+    desc = make_desc(KIND_DICT, $urandom_range(1, 32), count, 32'(first));
     if (beat_count <= 0)
       beat_count = expected_beats(desc);
     for (int i = 0; i < beat_count; i++)
@@ -748,7 +755,7 @@ module cpart_tb;
         if (first + i < DICT_ENTRIES)
           gen_known[first + i] = 1;
       end
-    gen_dict_size = (first + count > DICT_ENTRIES) ? DICT_ENTRIES : first + count;
+    gen_dict_size = (first + count > DICT_ENTRIES) ? DICT_ENTRIES : int'(first + count);
     send_page(desc, beats, gap_percent);
   endtask
 
@@ -1127,7 +1134,7 @@ module cpart_tb;
   task automatic test_dictionary();
     logic [63:0] entries[$];
     logic [31:0] values[$];
-    int          first;
+    longint      first;
     int          count;
 
     load_dictionary();
@@ -1182,6 +1189,26 @@ module cpart_tb;
       if (round % 4 == 3)
         load_dictionary();
     end
+
+    // indices past 512 are dropped however far they lie, and the size stops at 512
+    for (int round = 0; round < 4; round++) begin
+      entries.delete();
+      for (int i = 0; i < 9; i++)
+        entries.push_back({$urandom, $urandom});
+      case (round)
+        0: first = 1024 + $urandom_range(0, 100);
+        1: first = (1 << 20) + $urandom_range(0, 100);
+        2: first = 32'hFFFF_FFFC;
+        default: first = 32'h8000_0000;
+      endcase
+      send_dictionary(first, entries);
+      for (int i = 0; i < 4; i++) begin
+        values.delete();
+        for (int j = 0; j < 60; j++)
+          values.push_back(32'(random_code(9)));
+        send_values(KIND_CODES, 9, values);
+      end
+    end
     close_run();
   endtask
 
@@ -1190,8 +1217,8 @@ module cpart_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] seed;
-    int          bad_configs[$];
-    int          good_configs[$];
+    logic [31:0] bad_configs[$];
+    logic [31:0] good_configs[$];
 
     // reset values
     reg_expect(REG_ID, {16'h4350, 8'(partitions), 8'd8}, "ID");
@@ -1316,16 +1343,18 @@ module cpart_tb;
       flush_and_drain();
     end
 
-    // a small row window, flushed every 16 rows
-    write_config(10, 4);
-    row_window_bits = 4;
-    flush_and_drain();
-    for (int i = 0; i < 12; i++) begin
-      logic [31:0] values[$];
-      values.delete();
-      for (int j = 0; j < $urandom_range(1, 16); j++)
-        values.push_back(random_value(13));
-      send_values(KIND_PLAIN, 13, values);
+    // small row windows, flushed every 2**row_bits rows; no offset at all with row_bits 0
+    for (int row_bits = 0; row_bits <= 4; row_bits++) begin
+      write_config(10 + row_bits, row_bits);
+      row_window_bits = row_bits;
+      flush_and_drain();
+      for (int i = 0; i < 10; i++) begin
+        logic [31:0] values[$];
+        values.delete();
+        for (int j = 0; j < $urandom_range(1, (row_bits == 0) ? 40 : (1 << row_bits)); j++)
+          values.push_back(random_value(13));
+        send_values(KIND_PLAIN, 13, values);
+      end
     end
     write_config(16, 16);
     close_run();
@@ -1466,9 +1495,9 @@ module cpart_tb;
     end
     flush_and_drain();
 
-    // a CONFIG write raised in the reset takes effect after it
+    // a CONFIG write raised in a long reset is acknowledged only after it, and takes effect then
     fork
-      core_reset();
+      core_reset(4 * CORE_RESET_EDGES);
       begin
         @(posedge clk);
         @(negedge reg_clk);
@@ -1544,7 +1573,50 @@ module cpart_tb;
         send_random_data();
       flush_and_drain();
     end
+
+    // a request held high through the reset
+    for (int delay = 0; delay < 6; delay++) begin
+      request_through_reset(delay);
+      for (int i = 0; i < 3; i++)
+        send_random_data();
+      flush_and_drain();
+    end
     close_run();
+  endtask
+
+  // A request held high through reg_rst_n is taken as a new one after it
+  task automatic request_through_reset(int delay);
+    logic [31:0] wanted;
+    logic [31:0] value;
+    int          waited;
+    wanted = $urandom;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = REG_SEED;
+    reg_wdata = wanted;
+    reg_req = 1'b1;
+    port_reset_after(delay);
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 4 * ACK_CYCLES);
+    if (reg_ack !== 1'b1)
+      bench_error($sformatf("delay %0d: a request held through reg_rst_n is not acknowledged after it", delay));
+    else if (waited > ACK_CYCLES + 1)
+      bench_error($sformatf("delay %0d: a request held through reg_rst_n waits %0d cycles", delay, waited));
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 4 * ACK_CYCLES);
+    reg_read_value(REG_SEED, value);
+    if (value !== wanted)
+      bench_error($sformatf("delay %0d: SEED is 0x%08h after a request held through reg_rst_n, not 0x%08h",
+                            delay, value, wanted));
+    resync_config();
   endtask
 
   // ------------------------------ resets ----------------------------
@@ -1736,8 +1808,33 @@ module cpart_tb;
         send_random_data(8, 0, 5);
       check_after_errors("dictionary length errors", round);
       load_dictionary(0, 256);
+
+      // col_first on a middle beat continues the page in progress
+      send_inner_first(round + 1);
+      for (int i = 0; i < 4; i++)
+        send_random_data();
+      check_after_errors("col_first inside a page", round);
     end
     close_run();
+  endtask
+
+  task automatic send_inner_first(int inner);
+    logic [255:0] beats[$];
+    logic [63:0]  desc;
+    logic [31:0]  values[$];
+    logic [31:0]  first;
+    for (int i = 0; i < 32; i++)
+      values.push_back($urandom);
+    take_rows(32, first);
+    desc = make_desc(KIND_PLAIN, 32, 32, first);
+    for (int i = 0; i < 4; i++)
+      beats.push_back(random_beat());
+    pack_values(32, values, beats);
+    inner_first_sent = 1;
+    for (int i = 0; i < 4; i++)
+      drive_beat(i == 0 || i == inner, i == 3, (i == 0) ? desc : make_desc(KIND_PLAIN, 8, 99, $urandom), beats[i]);
+    release_column();
+    inner_first_sent = 0;
   endtask
 
   task automatic check_after_errors(string what, int round);
@@ -1774,7 +1871,32 @@ module cpart_tb;
       if (i % 3 == 2)
         flush_and_drain();
     end
+
+    // a slow source, so values that straddle two beats wait for the second
+    for (int i = 0; i < 8; i++)
+      send_slow_page((i % 2) ? KIND_CODES : KIND_PLAIN, 25 + i, $urandom_range(2, 5), 6 + 3 * i);
     close_run();
+  endtask
+
+  task automatic send_slow_page(logic [2:0] kind, int width, int beat_count, int gap);
+    logic [255:0] beats[$];
+    logic [63:0]  desc;
+    logic [31:0]  values[$];
+    logic [31:0]  first;
+    int           code;
+    for (int i = 0; i < beat_count * 256 / width; i++) begin
+      code = random_code(width);
+      values.push_back((kind == KIND_CODES && code >= 0) ? 32'(code) : random_value(width));
+    end
+    take_rows(values.size(), first);
+    desc = make_desc(kind, width, values.size(), first);
+    for (int i = 0; i < beat_count; i++)
+      beats.push_back(random_beat());
+    pack_values(width, values, beats);
+    for (int i = 0; i < beat_count; i++) begin
+      send_beats(desc, beats, i, i + 1, 0);
+      idle(gap);
+    end
   endtask
 
   // --------------------------- wide records -------------------------
@@ -1917,6 +2039,7 @@ module cpart_tb;
     core_resets = 0;
     port_resets = 0;
     page_open = 0;
+    inner_first_sent = 0;
     count_pages = 0;
     count_beats = 0;
     count_lines = 0;
