@@ -112,6 +112,8 @@ module cpart_tb;
   longint           count_beats;
   longint           count_lines;
   longint           line_bits_total;
+  longint           pages_since_reset;
+  longint           tile_lines[TILES];
 
   // line monitor
   logic             line_prev_valid;
@@ -249,6 +251,7 @@ module cpart_tb;
             page_beats.delete();
             page_start = $realtime;
             count_pages++;
+            pages_since_reset++;
           end
           if (page_open) begin
             page_beats.push_back(col_data);
@@ -265,6 +268,13 @@ module cpart_tb;
       if (line_valid === 1'b1 && line_ready === 1'b1 && rst_n === 1'b1) begin
         count_lines++;
         line_bits_total += line_bits;
+        if (!$isunknown(line_tile))
+          tile_lines[line_tile]++;
+
+        // Every line in flight is lost at a core reset, so a line needs a page accepted after it
+        if (pages_since_reset == 0)
+          bench_error($sformatf("line of tile %0d part %0d left with no page accepted since the reset",
+                                line_tile, line_part));
         if ($isunknown({line_tile, line_part, line_bits}))
           bench_error("line tags are unknown");
         else if (sb != null)
@@ -289,6 +299,7 @@ module cpart_tb;
       count_pages = 0;
       count_beats = 0;
       count_lines = 0;
+      pages_since_reset = 0;
       mirror_config = CONFIG_RESET;
       mirror_seed = SEED_RESET;
       expect_config_error = 0;
@@ -1105,7 +1116,94 @@ module cpart_tb;
       flush_and_drain();
     end
 
+    // long stops of the line port in the middle of pages of every width
+    fork
+      begin
+        for (int width = 1; width <= 32; width++) begin
+          values.delete();
+          for (int j = 0; j < 8 * 256 / width && j < 256; j++)
+            values.push_back(random_value(width));
+          send_values(KIND_PLAIN, width, values);
+        end
+      end
+      begin
+        ready_periodic(120, 380);
+        idle(3000);
+        line_ready_mode = READY_HIGH;
+      end
+    join
+    line_ready_mode = READY_HIGH;
+    flush_and_drain();
+
+    // each partition in turn fills both of its lines in every tile behind a stopped line port
+    for (int part = 0; part < partitions; part++) begin
+      fill_partition(part);
+      if (part % 6 == 5 || part == partitions - 1)
+        flush_and_drain();
+    end
+
+    line_shares();
     close_run();
+  endtask
+
+  // Sixteen pages of 32-bit records, all in one partition, two pages for each tile and four lines to a page
+  task automatic fill_partition(int part);
+    logic [31:0] chosen[$];
+    logic [31:0] values[$];
+    values_in_partition(part, 32, 64, chosen);
+    fork
+      for (int i = 0; i < 2 * TILES; i++) begin
+        values = chosen;
+        values.shuffle();
+        send_values(KIND_PLAIN, 32, values);
+      end
+      begin
+        line_ready_mode = READY_LOW;
+        idle(350);
+        line_ready_mode = READY_HIGH;
+      end
+    join
+  endtask
+
+  // With every tile backed up behind a slow line port, the merge chain gives every tile one turn in eight
+  task automatic line_shares();
+    longint start_lines[TILES];
+    longint shares[TILES];
+    longint total;
+    bit     stop;
+    stop = 0;
+    ready_periodic(1, 3);
+    fork
+      while (!stop)
+        send_random_full(32);
+      begin
+        idle(800);
+        foreach (start_lines[i])
+          start_lines[i] = tile_lines[i];
+        idle(2400);
+        total = 0;
+        foreach (shares[i]) begin
+          shares[i] = tile_lines[i] - start_lines[i];
+          total += shares[i];
+        end
+        stop = 1;
+      end
+    join
+    $display("lines per tile over 2400 cycles: %0d %0d %0d %0d %0d %0d %0d %0d",
+             shares[0], shares[1], shares[2], shares[3], shares[4], shares[5], shares[6], shares[7]);
+    foreach (shares[i])
+      if (shares[i] * 2 * TILES < total)
+        bench_error($sformatf("tile %0d sent %0d of %0d lines, less than half of its share", i, shares[i], total));
+    line_ready_mode = READY_HIGH;
+    flush_and_drain();
+  endtask
+
+  // Eight beats of random values of one width
+  task automatic send_random_full(int width);
+    logic [31:0] values[$];
+    for (int j = 0; j < 8 * 256 / width; j++)
+      values.push_back(random_value(width));
+    send_values(KIND_PLAIN, width, values);
   endtask
 
   // Each tile at its own fill in one partition, then a flush and a page that completes a word
@@ -1356,9 +1454,106 @@ module cpart_tb;
         send_values(KIND_PLAIN, 13, values);
       end
     end
+
+    // wide fields at large row numbers
+    high_rows(16, 29, 0);
+    high_rows(17, 31, 1);
+    high_rows(16, 30, 2);
+    high_rows(19, 29, 1);
+    high_rows(16, 32, 0);
+    high_rows(8, 28, 1);
+    high_rows(20, 27, 2);
+    high_rows(12, 24, 0);
+    high_rows(32, 16, 0);
+    high_rows(31, 17, 2);
+    high_rows(28, 20, 1);
+    high_rows(32, 0, 0);
+    high_rows(1, 32, 2);
+    high_rows(24, 24, 1);
     write_config(16, 16);
+    row_window_bits = 16;
+    flush_and_drain();
+    next_row = next_row % 64'h1_0000_0000;
+    epoch_rows = 0;
+
+    // back-to-back transfers, each read checking the write before it
+    back_to_back();
     close_run();
     check_counters("end of run");
+  endtask
+
+  // Two pages for each tile of 32-bit values whose rows start at a random point of the row window.
+  // Placement 1 puts the rows across bit 28 and placement 2 keeps the top bits set.
+  task automatic high_rows(int code_bits, int row_bits, int placement);
+    logic [31:0] values[$];
+    longint      window;
+    longint      offset;
+    longint      base;
+    int          pages;
+    int          count;
+
+    write_config(code_bits, row_bits);
+    row_window_bits = row_bits;
+    flush_and_drain();
+    window = row_window();
+    pages = 2 * TILES;
+    count = 32;
+
+    case (placement)
+      1:       offset = (window > 64'h1000_0000) ? 64'h1000_0000 - 100 : window - pages * count;
+      2:       offset = window - pages * count - $urandom_range(0, 1000);
+      default: offset = longint'($urandom_range(0, 32'(window - pages * count)));
+    endcase
+    base = (window >= 64'h1_0000_0000) ? 0 : longint'($urandom) & ~(window - 1);
+    if (placement == 1 && window <= 64'h1000_0000)
+      base |= 64'h1000_0000;
+    next_row = base + offset;
+    epoch_rows = offset;
+
+    for (int i = 0; i < pages; i++) begin
+      values.delete();
+      for (int j = 0; j < count; j++)
+        values.push_back($urandom);
+      send_values(KIND_PLAIN, 32, values);
+    end
+    send_random_data(4);
+  endtask
+
+  // The helpers raise reg_req on the first falling edge after reg_ack is seen low, as fast as the protocol allows
+  task automatic back_to_back();
+    logic [31:0] wanted;
+    logic [31:0] value;
+    logic [31:0] configs[$];
+
+    configs = '{32'h0000_1D13, 32'h0000_2010, 32'h0000_0C0C, 32'h0000_1020, 32'h0000_1010};
+    for (int i = 0; i < 25; i++) begin
+      wanted = $urandom;
+      reg_write_value(REG_SEED, wanted);
+      reg_read_value(REG_SEED, value);
+      if (value !== wanted)
+        bench_error($sformatf("SEED reads 0x%08h right after a write of 0x%08h", value, wanted));
+      reg_write_value(REG_CONFIG, configs[i % configs.size()]);
+      reg_read_value(REG_CONFIG, value);
+      if (value !== configs[i % configs.size()])
+        bench_error($sformatf("CONFIG reads 0x%08h right after a write of 0x%08h", value, configs[i % configs.size()]));
+      reg_expect(REG_ID, {16'h4350, 8'(partitions), 8'd8}, "ID between back-to-back writes");
+    end
+    check_status("after back-to-back transfers");
+
+    // a clear followed at once by a read, then traffic that each counter must count from zero
+    send_random_data(2);
+    flush_and_drain();
+    idle(50);
+    for (int i = 0; i < 3; i++) begin
+      reg_write_value(REG_LINES, 32'd0);
+      reg_expect(REG_LINES, 32'd0, "LINE_COUNT right after its clear");
+      reg_write_value(REG_PAGES, 32'd0);
+      reg_expect(REG_PAGES, 32'd0, "PAGE_COUNT right after its clear");
+      send_random_data(1);
+      flush_and_drain();
+      idle(50);
+      check_counters("after back-to-back clears");
+    end
   endtask
 
   // Code pages past the dictionary size raise code_error
@@ -1475,6 +1670,22 @@ module cpart_tb;
       join
       flush_and_drain();
       check_status("after a reset under traffic");
+    end
+
+    // lines waiting behind a stopped line port are lost in the reset, so nothing leaves before the next page
+    for (int round = 0; round < 3; round++) begin
+      line_ready_mode = READY_LOW;
+      traffic_then_reset(300 + 200 * round, CORE_RESET_EDGES, 0);
+      idle(20 * round);
+      line_ready_mode = READY_HIGH;
+      idle(100);
+      next_row = 0;
+      epoch_rows = 0;
+      row_window_bits = 16;
+      for (int i = 0; i < 6; i++)
+        send_random_data();
+      flush_and_drain();
+      check_status("after a reset with lines waiting");
     end
 
     // the dictionary keeps its entries through a reset
@@ -2044,6 +2255,9 @@ module cpart_tb;
     count_beats = 0;
     count_lines = 0;
     line_bits_total = 0;
+    pages_since_reset = 0;
+    foreach (tile_lines[i])
+      tile_lines[i] = 0;
     line_prev_valid = 0;
     line_prev_ready = 0;
     ack_prev = 0;
