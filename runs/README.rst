@@ -1,0 +1,41 @@
+.. ====================================================================
+.. README.rst
+.. Table of the engine's runs
+.. ====================================================================
+
+==============
+Runs of Record
+==============
+
+Each run that decided something has a record in this folder, named by
+its number. The following table gives the stage each run reached and its
+main figures. Setup is at the slow corner (``SS``) and hold at the fast
+corner (``FF``), both with 5% OCV and the specification's uncertainty.
+Figures up to routing are the flow's own, and those of sign-off runs are
+the sign-off command's. A dash marks a figure that the run does not give.
+
+====  =================================  ================  =========  ========  =========  =============  =====  =====================
+Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  Hold (ps)  Overflow       DRC    Area or cells
+====  =================================  ================  =========  ========  =========  =============  =====  =====================
+001   Tile synthesis, partition trials   synthesis         +5 (est)   0         \-         \-             \-     17,169 cells at 16
+002   Top synthesis                      synthesis         +6 (est)   0         \-         \-             \-     21,144 cells
+003   Kit update derivation              derivation        \-         \-        \-         \-             \-     128 banned masters
+004   Tile at 16 partitions              placement         +77.9      0         -10.1      0              \-     54.7% utilization
+005   Top floorplan and placement        placement         +39.1      0         +4.9       377 (derated)  \-     32,259 cells
+006   Tile at 24 partitions              placement         +91.5      0         -9.7       0              \-     53.4% at the start
+007   Tile clock tree and routing        final layout      +28.6      0         +6.2       0              0      30,039 cells, 60%
+008   Top clock tree and routing         final layout      +19.8      0         +7.1       477 (derated)  0      41,347 cells, 75%
+009   Own checks on Runs 007 and 008     checks            +27.6      \-        +6.2       \-             \-     40 chains shifted
+010   Tile sign-off                      sign-off          +45.5      0         +6.0       \-             0      30,043 cells, 59.5%
+011   Top sign-off, first whole run      sign-off          +15.3      0         +6.6       \-             1,550  35,624 cells, 74.3%
+====  =================================  ================  =========  ========  =========  =============  =====  =====================
+
+Overflow marked "derated" counts wires against the router's capacity
+after its stock 25% derate. In both such runs the detailed router closed
+with no violation. Run 009's slack is the flat register-to-register
+timing across the hierarchy with both levels' extracted parasitics.
+Run 010's figures are the sign-off command's, from the whole run on the
+tile of Run 007. Run 008's figures are those of its last pass, on the tile
+of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
+DRC count is the one rule outside the stock classes, all inside the
+tiles.
