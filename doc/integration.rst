@@ -8,7 +8,7 @@ Thornbill-CPART Integration Notes
 =================================
 
 The engine ``cpart`` is delivered as a hardened block on ASAP7, about
-635 um by 229 um by the current estimate. It takes column pages from the
+649 um by 239 um (Run 011). It takes column pages from the
 column reader on its west edge and sends lines of partitioned records to
 the write engine on its east edge. The register port is on the north edge and the scan ports on
 the south edge. The ports and their protocols are given in the

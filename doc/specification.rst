@@ -35,11 +35,11 @@ Item                           Value
 Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C
 Throughput                     1 value per tile per cycle, 8 per cycle
 Tiles                          8 instances of one hardened ``cpart_tile``
-Partitions per tile            16 (``NUM_PARTITIONS``, 8 to 24 legal)
+Partitions per tile            24 (``NUM_PARTITIONS``, 8 to 24 legal)
 SRAMs                          32 of 256 x 64 bits, 4 per tile
 Standard cells, plan           24,000 per tile, 16,000 in the top
-Standard cells, synthesis      17,280 per tile (Run 001), 21,014 in the top
-                               (Run 002)
+Standard cells, synthesis      19,664 per tile (Run 006), 21,125 in the top
+                               (Run 011)
 Kit                            ASAP7, tiles on M1 to M6, top on M1 to M9
 =============================  ===============================================
 
@@ -74,9 +74,9 @@ Synchronizer wrapper       ``cpart_sync``, instances ``u_sync_*``
 The number of a tile instance is the ``line_tile`` tag of its lines.
 ``NUM_PARTITIONS`` is the parameter that moves the tile size most, with
 throughput unchanged at any legal value. The size trials of Run 001 gave
-15,697 cells at 8 partitions and 19,636 at 24, so no legal value reaches
-the plan's 24,000. The RTL and the tile's outline use 16. Partition
-indices are 5 bits wide on every port.
+15,488 cells at 8 partitions and 19,664 at 24, so no legal value reaches
+the plan's 24,000, and 24 comes nearest. The RTL and the tile's outline
+use 24 (Run 006). Partition indices are 5 bits wide on every port.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -597,32 +597,35 @@ the top's first placement.
 The tile's area is set by its cells and SRAMs at 53% starting
 utilization. The plan took 24,000 cells at a mean of about 0.143 um2 (a
 quarter of them scan flops of 0.36 um2, the rest gates of about 0.07 um2).
-The first synthesis at 16 partitions gave 17,280 cells, with 7,833
-registers, and their area after the flops are swapped for scan flops sets
-the outline. The arithmetic is given in the following table, with the
-scan-flop area computed from the netlist of Run 001.
+The synthesis at 24 partitions gave 19,664 cells, with 8,787 registers,
+and their area after the flops are swapped for scan flops sets the
+outline. The arithmetic is given in the following table, with the
+scan-flop area of 0.073 um2 a flop taken from the netlist of Run 004.
 
 =====================  ===============================  ============================
-Item                   Plan estimate                    First synthesis
+Item                   Plan estimate                    Synthesis at 24 partitions
 =====================  ===============================  ============================
-Standard cells         24,000 x 0.143 = 3,432 um2       3,602 um2 with scan flops
-                                                        (3,031 um2 as synthesized)
+Standard cells         24,000 x 0.143 = 3,432 um2       4,049 um2 with scan flops
+                                                        (3,408 um2 as synthesized)
 SRAMs                  4 x 16.72 x 42.00 = 2,809 um2    2,809 um2
-Taps                   not counted                      about 25 um2
-Core at 53%            6,241 / 0.53 = 11,776 um2        6,436 / 0.53 = 12,140 um2
-Core at about 1.6:1    137 x 86 um                      140.29 x 86.40 um (2,598
-                                                        sites by 320 rows)
+Taps                   not counted                      52 um2
+Core at 53%            6,241 / 0.53 = 11,776 um2        6,910 / 0.53 = 13,038 um2
+Core at about 1.6:1    137 x 86 um                      143.75 x 90.72 um (2,662
+                                                        sites by 336 rows)
 =====================  ===============================  ============================
 
-The die is 142.45 um by 89.64 um. The core is inset by 2.16 um on the
+The die is 145.91 um by 93.96 um. The core is inset by 2.16 um on the
 south edge, to leave room for the escapes of the pins, and by 1.08 um on
-the others. With 320 rows the core's north edge lies on the 0.048 um M4
-grid, so the SRAMs, flush with it, have every pin on an M4 track.
+the others. With a row count that is a multiple of 8 the core's north
+edge lies on the 0.048 um M4 grid, so the SRAMs, flush with it, have every
+pin on an M4 track. A site count of 6 modulo 8 keeps the tile's width
+plus the top's 10.044 um channel on the same grid, so the pins of every
+copy stay on track.
 
 The pins are on the south edge, the spine edge, on M5. The page bus
 inputs, ``page_credit``, the error pulses, the reset and the scan pins
 (336 in all) are in the west half, and the 529 line pins in the east half,
-following the spine's flow from west to east. Each half spans about 67 um,
+following the spine's flow from west to east. Each half spans about 71 um,
 so the west pins take one M5 track in four (0.192 um) and the east pins
 one in two (0.096 um). The clock pin is at the middle of the edge.
 
@@ -630,8 +633,8 @@ The SRAMs stand on the north edge, the dictionary pair in the west half
 above the unpack and hash logic, and the packing pair in the east half
 above the packer. Each pair faces its pins into a shared logic channel of
 20 um, so a pair is 16.72 + 20 + 16.72 = 53.4 um wide and the two pairs
-take 107 um of the 140 um core width. A 2 um keep-out around each SRAM
-leaves its pin front free for hold buffers and M4 escapes. The 44 um below
+take 107 um of the 144 um core width. A 2 um keep-out around each SRAM
+leaves its pin front free for hold buffers and M4 escapes. The 48 um below
 the SRAMs hold the rows of logic. The tile routes signals on M2 to M6, and
 its supply pins are on M6.
 
@@ -673,8 +676,8 @@ the current ones on the tile's outline.
 ==========  =======================================  ===========  ===========
 Dimension   Arithmetic                               Plan         Current
 ==========  =======================================  ===========  ===========
-Width       15 + 4 x tile width + 3 x 10 + 20        613 um       635 um
-Height      tile height + 50 + tile height           222 um       229 um
+Width       15 + 4 x tile width + 3 x 10 + 20        613 um       649 um
+Height      tile height + 50 + tile height           222 um       239 um
 ==========  =======================================  ===========  ===========
 
 The 15 um column at the west edge holds the column input registers, and

@@ -24,7 +24,7 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 005   Top floorplan and placement        placement         +39.1      0         +4.9       377 (derated)  \-     32,259 cells
 006   Tile at 24 partitions              placement         +91.5      0         -9.7       0              \-     53.4% at the start
 007   Tile clock tree and routing        final layout      +28.6      0         +6.2       0              0      30,039 cells, 60%
-008   Top clock tree and routing         final layout      +19.8      0         +7.1       477 (derated)  0      41,347 cells, 75%
+008   Top clock tree and routing         final layout      +14.8      0         +8.0       422 (derated)  0      36,618 cells, 74%
 009   Own checks on Runs 007 and 008     checks            +27.6      \-        +6.2       \-             \-     40 chains shifted
 010   Tile sign-off                      sign-off          +45.5      0         +6.0       \-             0      30,043 cells, 59.5%
 011   Top sign-off, first whole run      sign-off          +15.3      0         +6.6       \-             1,550  35,624 cells, 74.3%
@@ -34,8 +34,9 @@ Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Run 010's figures are the sign-off command's, from the whole run on the
-tile of Run 007. Run 008's figures are those of its last pass, on the tile
+Runs 010 and 011 give the sign-off command's figures, from the whole runs
+on the layouts of Runs 007 and 008.
+Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
 DRC count is the one rule outside the stock classes, all inside the
 tiles.
