@@ -58,6 +58,7 @@ export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 export TAPCELL_TCL         = $(TILE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TILE_FLOW_DIR)/pdn_vias.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6

@@ -44,5 +44,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {1.0 1.0 1.0 1.0}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.064 0.072}
+# One row of V4 cuts on each SRAM supply bar. The bars are 0.096 um high,
+# and two rows draw an M4 pad of that height, which breaks M4.W.3 (no
+# even multiple of the 0.024 um width) where the SRAM has no layout.
+add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.064 0.072} -max_rows 1
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.064 0.322}

@@ -48,7 +48,7 @@ tile_def = DEF_SOURCE=$(TILE_RESULTS)/$(1).odb DEF_TARGET=$(TILE_OUT_REAL)/$(1).
 
 TILE_FLOORPLAN_INPUTS := $(TILE_OUT)/synth.v $(TILE_SDC) $(DONT_USE) \
                          $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/tapcell.tcl \
-                         $(TILE_FLOW)/pdn.tcl flow/scan/swap_flops.tcl
+                         $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pdn_vias.tcl flow/scan/swap_flops.tcl
 
 $(TILE_OUT)/floorplan.stamp: FORCE $(TILE_OUT)/synth.v
 	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(call tile_sections,design|floorplan))
