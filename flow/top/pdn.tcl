@@ -20,9 +20,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The spine and the edge columns carry dense register banks on thin
-# rails, so their M7 straps stand twice as close as over the tiles.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0 \
+# The spine and the edge columns carry dense register banks on the thin
+# M1 and M2 rails, which reach M7 directly. Their M7 straps stand every
+# 5 um for each rail, four times as close as over the tiles. At 10 um a
+# dense cluster midway between two VSS straps dropped 11 mV along its
+# rails alone.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 2.0 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.178 -pitch 5.556 -offset 2.5 \
   -starts_with POWER

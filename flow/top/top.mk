@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: top-floorplan top-place top-check top-sources top-picture top-place-checks \
-        top-cts top-grt top-route top-final top-routed-picture
+        top-cts top-grt top-route top-eco top-final top-routed-picture
 
 TOP_FLOW          := flow/top
 TOP_OUT           := $(BUILD)/cpart
@@ -136,22 +136,40 @@ $(TOP_OUT)/5_1_grt.def: $(TOP_OUT)/grt.stamp $(TOP_OUT)/4_cts.def
 
 top-grt: $(TOP_OUT)/5_1_grt.def
 
-$(TOP_OUT)/5_route.def: $(TOP_OUT)/5_1_grt.def
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
-	    > $(TOP_LOGS)/route.log 2>&1 || { tail -20 $(TOP_LOGS)/route.log; exit 1; }
+$(TOP_OUT)/5_3_fillcell.def: $(TOP_OUT)/5_1_grt.def
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* \
+	    $(TOP_RESULTS)/6_*
+	$(call top_flow,do-5_2_route do-5_3_fillcell) > $(TOP_LOGS)/route.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/route.log; exit 1; }
+	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_3_fillcell))
+
+top-route: $(TOP_OUT)/5_3_fillcell.def
+
+# ------------------------------- ECO ------------------------------
+
+# The last slew, load and fanout misses are repaired on the routed
+# database with its extracted wires, and only the nets that the repair
+# touched are routed again.
+$(TOP_OUT)/eco.stamp: FORCE $(TOP_OUT)/grt.stamp
+	$(call top_stamp,$(TOP_OUT)/grt.stamp $(TOP_FLOW)/eco.tcl,true)
+
+$(TOP_OUT)/5_route.def: $(TOP_OUT)/eco.stamp $(TOP_OUT)/5_3_fillcell.def
+	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call top_run,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/5_4_eco.odb)
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_route))
 
-top-route: $(TOP_OUT)/5_route.def
+top-eco: $(TOP_OUT)/5_route.def
 
 # ---------------------------- finishing ---------------------------
 
 # Final database, netlist and DEF, then the GDS with the tile's GDS
 # merged in. These are the files that sign-off reads.
-TOP_FINAL_INPUTS := $(TOP_OUT)/grt.stamp $(TOP_FLOW)/supply_rc.tcl \
+TOP_FINAL_INPUTS := $(TOP_OUT)/eco.stamp $(TOP_FLOW)/supply_rc.tcl \
                     $(wildcard $(BUILD)/cpart_tile/6_final.gds)
 
-$(TOP_OUT)/final.stamp: FORCE $(TOP_OUT)/grt.stamp
+$(TOP_OUT)/final.stamp: FORCE $(TOP_OUT)/eco.stamp
 	$(call top_stamp,$(TOP_FINAL_INPUTS),$(call top_sections,finishing))
 
 $(TOP_OUT)/6_final.def: $(TOP_OUT)/final.stamp $(TOP_OUT)/5_route.def

@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Repair of the routed top on its extracted wires
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_routed.spef]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# Master and place of every cell before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Slew, capacitance and fanout. Sign-off read the slew of a few long
+# port nets up to 9% above this extraction, so the repair keeps 15% in
+# hand.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+detailed_placement
+
+# Nets on new, resized or moved cells lose their wires and are routed
+# again. The router keeps every other wire.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 840 "[dict size $touched] nets are routed again after the repair."
+
+global_route -end_incremental
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
