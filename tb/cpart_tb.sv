@@ -1519,7 +1519,7 @@ module cpart_tb;
     send_random_data(4);
   endtask
 
-  // The helpers raise reg_req on the first falling edge after reg_ack is seen low, as fast as the protocol allows
+  // The access tasks raise reg_req on the first falling edge after reg_ack is seen low, as fast as the protocol allows
   task automatic back_to_back();
     logic [31:0] wanted;
     logic [31:0] value;
