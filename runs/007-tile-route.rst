@@ -130,6 +130,6 @@ pins on the south edge from west to east, all on M5. The routed picture is
 =============
 
 The flow's figures above are not sign-off's. The skew at the port
-registers, the IR drop, DRC and the shift mode are judged in Run 008.
+registers, the IR drop, DRC and the shift mode are judged in Runs 010 and 012.
 Equivalence of the routed netlist was not run by the project's own target
 in this run.

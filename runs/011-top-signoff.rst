@@ -116,14 +116,32 @@ pads 0.216 x 0.096 um, and 0.096 um is four times the M4 width of
 312 windows over all eight copies. The top's own area, the spine and the
 edge columns, has markers of stock classes only.
 
-4 Pass D
-========
+4 Later Passes
+==============
 
 After this run the top was rebuilt on the tile of 06:04 with the denser
-M7 grid (Run 008, pass D). A short run of the changed checks (structure,
-lvs, rebuilt, placement, macros, grid, routing, slack, clocks and
-electrical) was started on it, and its figures are not part of this
-record. DRC, power, drop, levels and record need a whole run on pass D.
+M7 grid (Run 008, pass D), and then on the tile of 08:09 with the ECO
+stage (pass E). Each was judged by a run of the changed checks only,
+without DRC, power, drop and record. Their results are given in the
+following table.
+
+===========  ==========================================  ==========================================
+Check        Pass D (``cpart-check2``)                   Pass E (``cpart-check3``)
+===========  ==========================================  ==========================================
+structure    pass                                        pass
+lvs          pass                                        pass
+levels       not run                                     pass, the tile's run of 08:09 says PASS
+electrical   fail, 5 slew limits on ``scan_out`` nets,   pass
+             worst 0.3485 ns of 0.32 ns
+slack        pass, setup +7.2 ps, hold +5.1 ps           pass, setup +15.9 ps, hold +8.1 ps
+clocks       pass                                        pass
+others run   rebuilt, placement, grid, macros, routing   as D, with equiv and crossings
+===========  ==========================================  ==========================================
+
+The five slew misses of pass D were hold buffers that drove the tiles'
+``scan_out`` nets down the channels to the south pins, and the ECO stage
+of pass E repaired them. DRC, power, drop and record still need a whole
+run on pass E.
 
 5 Not Checked
 =============
