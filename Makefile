@@ -5,7 +5,7 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := views
 
 BUILD        := build
 BUILD_REAL   := $(shell mkdir -p "$$(readlink -f $(BUILD))" && readlink -f $(BUILD))
@@ -234,6 +234,7 @@ ci:
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 # ---------------------------- sign-off ----------------------------
 

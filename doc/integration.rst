@@ -19,29 +19,35 @@ the top's first placement replaces it.
 1 Hand-off Views
 ================
 
-The Makefile builds the views of the engine into ``build/``, for the
-frozen design and for the kit update ECO. The views, and the targets that
-build them so far, are listed in the following table.
+The Makefile's default target, ``make`` or ``make views``, lays out both
+levels from the RTL where their inputs have changed and collects the views
+of the engine into ``build/views/``, with a ``SHA256SUMS`` list. The views
+are listed in the following table.
 
-==============  =====================================  ========================================
-View            Per                                    Built by
-==============  =====================================  ========================================
-GDS             level                                  not yet in the Makefile
-LEF             level                                  ``make tile-abstract`` for the tile,
-                                                       into ``build/cpart_tile/abstract/``
-Liberty         level and corner (``SS``, ``TT``,      ``make tile-abstract`` for the tile,
-                ``FF``)                                one file per corner
-Netlist         level                                  ``make synth`` (synthesized), routed
-                                                       netlist not yet in the Makefile
-SPEF            level and corner                       not yet in the Makefile
-SDC             level and mode (``func``, ``shift``)   ``constraints/``
-Pin order       edge                                   see section 4
-==============  =====================================  ========================================
+==============  =====================================  ==========================================
+View            Per                                    File under ``build/views/``
+==============  =====================================  ==========================================
+GDS             level, the top with the tile merged    ``cpart/cpart.gds``, ``cpart_tile/cpart_tile.gds``
+LEF             level                                  ``cpart/cpart.lef``, ``cpart_tile/cpart_tile.lef``
+Liberty         level and corner (``SS``, ``TT``,      ``cpart/cpart_SS.lib`` and so on, one file
+                ``FF``)                                a corner
+Netlist         level, routed                          ``cpart/cpart.v``, ``cpart_tile/cpart_tile.v``
+SPEF            level                                  ``cpart/cpart.spef``, ``cpart_tile/cpart_tile.spef``
+SDC             level and mode (``func``, ``shift``)   ``cpart/cpart_func.sdc`` and so on
+Pin order       tile edge                              ``cpart_tile/cpart_tile_pin_order.txt``
+==============  =====================================  ==========================================
+
+The kit has one set of extraction rules for all corners, so one SPEF a
+level serves every corner. The top's netlist instantiates ``cpart_tile``,
+whose own views stand beside it. The top's SPEF holds the top's nets
+only, and the tile's SPEF is read once for each of the eight instances.
 
 The Liberty views are written in one session per corner, from
 constraints without the driving cells, so that the arcs do not count the
-clock driver. Until the tile is routed, its views come from the placed
-tile and are estimates.
+clock driver. Both levels' views are written from the final layout. The
+views of the top take the tile's view of the same corner for the eight
+tiles. Every view that times the SRAM rests on its typical-only model,
+derated by 10%, and is an estimate.
 
 2 Clocks and Resets
 ===================
