@@ -585,11 +585,12 @@ buffer (section 6.4).
 9 Floorplan
 ===========
 
-The plan sized both levels from cell estimates. The tile's outline has
-since been set from its first synthesis (Run 001: Tile Synthesis and Size
-Trials) and is frozen with the RTL. The top's sizes are still estimates,
-derived here from the tile's outline, and are replaced by the figures of
-the top's first placement.
+The plan sized both levels from cell estimates. The tile's outline was
+set from its first synthesis at 24 partitions (Run 006) and is frozen
+with the RTL. The top's die outline is derived from the tile's outline,
+the channels between the tiles, the spine and the edge columns
+(section 9.2), and the top's layout computes it the same way from the
+tile's abstract.
 
 9.1 Tile
 --------
@@ -669,22 +670,35 @@ stages send it east. The top's own logic synthesized to 21,014 cells and
 3,243 um2 (Run 002: Top Synthesis), about a ninth of the spine's area, so
 the spine's height is set by its wires, not its cells.
 
-The die follows from the tiles, the spine and the port columns, as given
-in the following table. The plan's figures rest on its tile estimate, and
-the current ones on the tile's outline.
+The die outline follows from the tile's outline (145.908 um by
+93.960 um), the three channels of 10.044 um in each row, the spine of
+50.22 um and the two edge columns, as given in the following table. The
+plan's figures rest on its tile estimate. The RTL-freeze figures are
+those of the top's final layout (Runs 008 and 013), whose die area is
+``( 0 0 ) ( 649044 238680 )`` in its DEF.
 
-==========  =======================================  ===========  ===========
-Dimension   Arithmetic                               Plan         Current
-==========  =======================================  ===========  ===========
-Width       15 + 4 x tile width + 3 x 10 + 20        613 um       649 um
-Height      tile height + 50 + tile height           222 um       239 um
-==========  =======================================  ===========  ===========
+==========  ==================================================  ===========  ==============
+Dimension   Arithmetic                                          Plan         At RTL freeze
+==========  ==================================================  ===========  ==============
+Width       west column 15.12 + 4 x 145.908 + 3 x 10.044        613 um       649.044 um
+            + east column 20.16
+Height      margin 0.27 + 93.96 + spine 50.22 + 93.96           222 um       238.680 um
+            + margin 0.27
+Area                                                            0.136 mm2    0.1549 mm2
+==========  ==================================================  ===========  ==============
 
-The 15 um column at the west edge holds the column input registers, and
-the 20 um column at the east edge holds the line output registers. The top
-routes signals on M1 to M7, and M8 and M9 carry only power. The clock pins
-enter over the middle channel of the north row, so the clock root lies at
-the middle of the spine.
+The tiles stand on the core's edge, 0.27 um (one row) inside the die, so
+that the grid's straps and vias stay inside the die. The north row sits
+at y = 144.45 um in R0 and the south row at y = 0.27 um in MX, and the
+tiles' west edges are at x = 15.12, 171.072, 327.024 and 482.976 um. The
+channel of 10.044 um keeps each tile's west edge, and so its pins, on
+the 0.048 um M5 grid.
+
+The 15.12 um column at the west edge holds the column input registers, and
+the 20.16 um column at the east edge holds the line output registers. The
+top routes signals on M1 to M7, and M8 and M9 carry only power. The clock
+pins enter over the middle channel of the north row, so the clock root
+lies at the middle of the spine.
 
 10 Power
 ========
