@@ -205,11 +205,14 @@ early-top: $(TOP_EARLY_DESIGN)
 
 # Function at both levels, the tile and top flows through placement with
 # their checks, the equivalence of the placed tile and the early sign-off
-# of each level on its placed DEF. Every step runs, and the last line
-# counts them.
-CI_STEPS := bench-top bench-tile kit-check tile-place-checks tile-check tile-whatif \
-            equiv-tile-placed vt-report top-place-checks top-check early-tile-placed \
-            early-top-placed
+# of each level on its placed DEF. The two benches and the layout steps
+# run side by side in three lanes, each lane's steps in order. Every
+# step runs, each log is kept in build/ci/, and the last line counts
+# them.
+CI_LAYOUT_STEPS := kit-check tile-place-checks tile-check tile-whatif equiv-tile-placed \
+                   vt-report top-place-checks top-check early-tile-placed early-top-placed
+CI_STEPS        := bench-top bench-tile $(CI_LAYOUT_STEPS)
+CI_DIR          := $(BUILD)/ci
 
 early-tile-placed: $(TILE_SYNTH_DIR)/3_place.def
 	$(MAKE) --no-print-directory early-tile TILE_EARLY_DESIGN=$<
@@ -217,14 +220,37 @@ early-tile-placed: $(TILE_SYNTH_DIR)/3_place.def
 early-top-placed: $(TOP_SYNTH_DIR)/3_place.def
 	$(MAKE) --no-print-directory early-top TOP_EARLY_DESIGN=$<
 
+define ci_lane
+	@for step in $(1); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; \
+	    else result=FAIL; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
+	    echo "CI $$step: $$result"; \
+	done
+endef
+
+.PHONY: ci ci-lane-bench-top ci-lane-bench-tile ci-lane-layout
+
+ci-lane-bench-top:
+	$(call ci_lane,bench-top)
+
+ci-lane-bench-tile:
+	$(call ci_lane,bench-tile)
+
+ci-lane-layout:
+	$(call ci_lane,$(CI_LAYOUT_STEPS))
+
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j 3 ci-lane-bench-top ci-lane-bench-tile ci-lane-layout || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "CI $$step: PASS"; \
-	    else \
-	        failed=$$((failed + 1)); echo "CI $$step: FAIL"; \
-	    fi; \
+	    read result seconds < $(CI_DIR)/$$step.result 2>/dev/null || { result=FAIL; seconds=0; }; \
+	    if [ "$$result" = PASS ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "--- $$step failed, end of its log:"; \
+	        tail -20 $(CI_DIR)/$$step.log 2>/dev/null || echo "no log"; fi; \
+	    printf '%-20s %s %5d s\n' $$step $$result $$seconds; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
