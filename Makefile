@@ -259,6 +259,7 @@ ci:
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/eco/tile.mk
 -include scripts/checks.mk
 -include flow/views.mk
 
