@@ -28,14 +28,16 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 009   Own checks on Runs 007 and 008     checks            +27.6      \-        +6.2       \-             \-     40 chains shifted
 010   Tile sign-off                      sign-off          +45.5      0         +6.0       \-             0      30,043 cells, 59.5%
 011   Top sign-off, first whole run      sign-off          +15.3      0         +6.6       \-             1,550  35,624 cells, 74.3%
+012   Tile sign-off, passing run         sign-off          +34.3      0         +6.5       \-             0      30,142 cells, 60.2%
+013   Top sign-off and own checks        sign-off          +15.9      0         +8.1       \-             0      36,618 cells
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 and 011 give the sign-off command's figures, from the whole runs
-on the layouts of Runs 007 and 008.
+Runs 010 to 013 give the sign-off command's figures, from the whole runs
+on the layouts of Runs 007 and 008 and their later passes.
 Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
 DRC count is the one rule outside the stock classes, all inside the

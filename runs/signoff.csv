@@ -1,4 +1,18 @@
 name,figure,value
+cpart,bench_values_per_cycle,7.92
+cpart,bench_wide_values_per_cycle,7.75
+cpart,cell_area_um2,5088.19
+cpart,core_area_um2,154430
+cpart,die_area_um2,154914
+cpart,excepted_endpoints,308
+cpart,exceptions,18
+cpart,hold_slack_ns,0.008082
+cpart,max_delays_ns,10.909
+cpart,period_ns,0.909
+cpart,setup_slack_ns,0.015854
+cpart,synth_cells,21143
+cpart,timed_endpoints,38536
+cpart,wire_length_um,801896
 cpart_tile,bench_values_per_cycle,7.92
 cpart_tile,bench_wide_values_per_cycle,7.75
 cpart_tile,cell_area_um2,4987.4

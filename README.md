@@ -11,46 +11,66 @@ of its own logic.
 
 ![Routed engine, eight tiles around the spine](doc/img/cpart_routed.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have had
-a whole sign-off run, which ended SIGNOFF FAIL at each level. Every miss is
-listed with its figure in `signoff/pending`, and the kit update ECO has not
-been started.
+**The design is not signed off.** At RTL freeze the tile ends its whole
+sign-off run with SIGNOFF PASS (Run 012). The top passes every check that
+the sign-off command can make (Run 013), but the command cannot run its
+power and IR checks at the top, so those stay open in `signoff/pending`
+with a `tool:` reason and an own estimate in their place. The kit update
+ECO is built for the tile and under way for the top.
+
+## RTL freeze
+
+RTL freeze is declared at commit `2af18a4`, the last commit that changed
+`rtl/`. The die outline that follows from it is derived in section 9.2 of
+the Thornbill-CPART Engine Specification (649.044 um by 238.680 um). From
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and changes for the kit update are made as an ECO.
+
+The last RTL question before freeze was the raw `rst_n` path to the
+registers that clear `col_ready` and `line_valid` at the first sampled
+edge, as section 5 of the Thornbill-CPART Interface Description asks. In
+the first placements it was the top's tightest setup path. At sign-off
+(Run 013) the worst setup path is the input `col_desc[46]` at +15.9 ps,
+and the reset paths meet with more margin, so no report asked for a
+change.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. Runs are recorded in `runs/`, whose table also gives the
-stage each run reached. Figures of Runs 010 and 011 are the sign-off
-command's, on layouts built from the working tree on commit `69a5a3a`
-before the layout stages were committed (the run records give the files
-and their hashes). Figures that rest on the
-SRAM's typical-only timing view or on an estimate are marked so.
+measured figure of the frozen design. Runs are recorded in `runs/`, whose
+table also gives the stage each run reached. Figures of Runs 012 and 013
+are the sign-off command's, on layouts that the committed files of commit
+`d49d0d2` rebuild unchanged. Figures that rest on the SRAM's typical-only
+timing view or on an estimate are marked so.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at `SS`, `func` | slack >= 0 at 909 ps | +45.5 ps | +15.3 ps | 010, 011 |
-| Setup at `SS`, `shift` | slack >= 0 at 10 ns | +3.68 ns | +4.60 ns | 010, 011 |
-| Hold at `FF`, both modes | slack >= 0 | +6.0 ps | +6.6 ps | 010, 011 |
-| Flat timing across the hierarchy | slack >= 0 | setup +27.6 ps, hold +6.2 ps | | 009 |
-| Throughput, `workload` run | >= 7.6 values per cycle | | 7.92 | 011 |
-| Throughput, 48-bit records in rotating partitions | reported | | 7.75 | 011 |
-| Static IR drop per rail | tile <= 1.0%, top <= 2.0% | 1.97% (missed) | not judged (see pending); own estimate 0.81% VDD, 1.25% VSS | 010, 011 |
-| SLVT share of cells | <= 32% per level | 0.8% | 4.1% | 009 |
-| Cells | tile plan 24,000, top plan 16,000 | 19,664 synthesized, 30,043 placed | 21,125 synthesized, 35,624 placed | 010, 011 |
-| Port-register clock skew | within 5% of period | | 11.9 ps | 011 |
-| DRC, LVS | no marker beyond a stock block's | pass | 1,550 markers of M4.W.3 in the tile's grid; LVS not traced | 010, 011 |
-| Coverage, lines and branches | >= 90% | 100%, 99.5% | 99.7%, 99.7% | 010, 011 |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85% | 93.3%, 90% | 010, 011 |
-| Scan shift through every chain | all 40 chains | 4 chains pass | 40 chains pass | 009 |
-| Banned cells after the kit update | 0 at both levels | ECO not built | ECO not built | |
-| Outline, pins and SRAMs after the kit update | unchanged | ECO not built | ECO not built | |
-| Sign-off | SIGNOFF PASS | FAIL | FAIL | 010, 011 |
+| Setup at `SS`, `func` | slack >= 0 at 909 ps | +34.3 ps | +15.9 ps | 012, 013 |
+| Setup at `SS`, `shift` | slack >= 0 at 10 ns | +3.67 ns | +4.59 ns | 012, 013 |
+| Hold at `FF`, both modes | slack >= 0 | +6.5 ps | +8.1 ps | 012, 013 |
+| Flat timing across the hierarchy | slack >= 0 between registers | setup +26.9 ps, hold +6.6 ps | | 013 |
+| Throughput, `workload` run | >= 7.6 values per cycle | | 7.92 | 013 |
+| Throughput, 48-bit records in rotating partitions | reported | | 7.75 | 013 |
+| Static IR drop per rail | tile <= 1.0%, top <= 2.0% | 0.60% | not judged by sign-off; own estimate 1.09% VDD, 1.64% VSS | 012, 013 |
+| SLVT share of cells | <= 32% per level | 0.6% | 8.0% | 013 |
+| Cells | tile plan 24,000, top plan 16,000 | 19,975 synthesized, 30,142 placed | 21,143 synthesized, 36,618 placed | 012, 013 |
+| Port-register clock skew | within 5% of period (45 ps) | 33.9 ps | 13.0 ps | 012, 013 |
+| Clock slew at `TT` | <= 60 ps | 24.2 ps | 35.8 ps | 012, 013 |
+| DRC, LVS | no marker beyond a stock block's | pass | pass | 012, 013 |
+| Coverage, lines and branches | >= 90% | 100%, 99.5% | 99.7%, 99.7% | 012, 013 |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 93.3%, 95% | 012, 013 |
+| Scan shift through every chain | all 40 chains | 4 chains pass | 40 chains pass | 013 |
+| Banned cells after the kit update | 0 at both levels | 0 of 31,542 (ECO) | ECO in progress | 013 |
+| Outline, pins and SRAMs after the kit update | unchanged | frozen check passes (ECO) | ECO in progress | |
+| Sign-off | SIGNOFF PASS | PASS | FAIL (see pending) | 012, 013 |
 
 The SRAM has a typical timing view only, so paths through it carry a 10%
-derate and its power is taken at the specification's 3 mW. The top's own
-IR figure is the router's own analysis at the 113 bump points, because the
-sign-off command stops its power and IR checks at the top (see the pending
-list).
+derate and its power is taken at the specification's 3 mW. The top's IR
+figure is the own check `check-top-ir`, the router's drop analysis at the
+113 M9 feed points with each tile at its own run's power, because the
+sign-off command stops its power and IR checks at the top (see the
+pending list). The tile's ECO figures are from a partial sign-off run and
+are described in the run records once its whole run has ended.
 
 ## State
 
@@ -58,27 +78,28 @@ Closed: the specification, the interface description, the design review
 table with both reviews' cases, the reference model and the testbench (eleven
 runs, all passing on the RTL at both levels, with coverage and mutants),
 synthesis, floorplans, power grids, scan, placement, clock trees, routing
-and GDS at both levels, and the project's own checks of scan shift,
-four-state reset, flat timing, SLVT share and clock arrival.
+and GDS at both levels, the whole sign-off of both levels, the project's
+own checks of scan shift, four-state reset, flat timing, SLVT share, clock
+arrival and the top's IR estimate, RTL freeze, and the hand-off views.
 
 Open, with their figures in `signoff/pending`:
 
-- the tile's static IR drop, 1.97% against its 1.0% share;
-- the tile's M5-to-SRAM vias, whose M4 pads break M4.W.3 in the top's DRC
-  windows, and with it the top's DRC and LVS;
-- the top's levels check, which needs a tile run on the same tile GDS;
 - the top's power and IR checks, which the sign-off command stops because
   the locked limits give the SRAM's power at the top, where the SRAMs sit
-  inside the tile;
-- the record of the main figures (`runs/signoff.csv`);
-- RTL freeze, the die outline derived from it, and the kit update ECO at
-  both levels.
+  inside the tile (a fault of the command's reading of the limits, listed
+  with `tool:`; the own estimate stands in);
+- the IR share of the top in `check-targets`, for the same reason;
+- the kit update ECO of the top, and with it the banned-cell check at the
+  top.
 
 Full throughput holds for data pages of 1 to 8 beats. A longer page is
 legal but holds the column stream while one tile drains it. The top's own
-logic is 21,125 cells against the plan's 16,000, most of them in the four
+logic is 21,143 cells against the plan's 16,000, most of them in the four
 two-entry merge stages of 532 bits, and no legal partition count brings the
-tile to the planned 24,000 cells (Run 001).
+tile to the planned 24,000 cells (Run 001). The flat timing view misses
+input hold at 263 column-port registers by up to 8.7 ps, because it does
+not reference input delays to those registers' clock as the sign-off
+command does (Run 013).
 
 ## Documents
 
@@ -107,9 +128,11 @@ command is `make ci`, which `.ci/run` calls.
 | Command | Result |
 |---|---|
 | `make ci` | the bench with coverage and mutants at both levels, the kit update check, both levels through placement with their checks, the equivalence of the placed tile, the Vt report and the early sign-off of both levels; it ends on a count of passed and failed steps |
+| `make` or `make views` | both levels to their final layouts and the hand-off views (GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | both levels from synthesis to GDS, the whole sign-off of the tile and then of the top, and the project's own checks |
 | `make synth` | synthesis of the tile and the top |
 | `make tile-final`, `make top-final` | each level from synthesis to its final layout and GDS |
 | `make tile-abstract` | the tile's LEF and Liberty at `SS`, `TT` and `FF` |
-| `make checks` | scan shift, four-state reset, flat timing, targets and banned cells |
+| `make checks` | scan shift, four-state reset, flat timing, targets, the top's IR estimate and banned cells |
+| `make tile-eco` | the tile's kit update ECO on its frozen routed database, with `tile-eco-abstract` and `tile-eco-equiv` |
 | `make kit-update` | banned cells, cell map and scaled RC of the kit update |
