@@ -208,7 +208,8 @@ early-top: $(TOP_EARLY_DESIGN)
 # of each level on its placed DEF. The two benches and the layout steps
 # run side by side in three lanes, each lane's steps in order. Every
 # step runs, each log is kept in build/ci/, and the last line counts
-# them.
+# them. Each step runs with -j1, so that the stock flow takes its
+# stages one after the other.
 CI_LAYOUT_STEPS := kit-check tile-place-checks tile-check tile-whatif equiv-tile-placed \
                    vt-report top-place-checks top-check early-tile-placed early-top-placed
 CI_STEPS        := bench-top bench-tile $(CI_LAYOUT_STEPS)
@@ -223,7 +224,7 @@ early-top-placed: $(TOP_SYNTH_DIR)/3_place.def
 define ci_lane
 	@for step in $(1); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; \
+	    if $(MAKE) -j1 --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; \
 	    else result=FAIL; fi; \
 	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
 	    echo "CI $$step: $$result"; \
