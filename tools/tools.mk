@@ -40,6 +40,7 @@ sim_run = $(SIM) sim -f $(1) --top $(2) -I $(3) --seed $(4) --threads $(SIM_THRE
 EQUIV          := eqcheck
 EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_JOB      := tools/equiv_tile.yaml
+EQUIV_TOP_JOB  := tools/equiv_top_eco.yaml
 EQUIV_THREADS  ?= 8
 
 # Reference of the RTL: top, Liberty files, output, extra flags, sources
