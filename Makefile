@@ -261,6 +261,7 @@ ci:
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/eco/tile.mk
+-include flow/eco/top.mk
 -include scripts/checks.mk
 -include flow/views.mk
 

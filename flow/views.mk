@@ -10,11 +10,11 @@ TOP_ABSTRACT := $(TOP_OUT)/abstract
 VIEW_CORNERS := SS TT FF
 
 # The top's abstract and one timing view per corner, each written in a
-# session with that corner alone loaded, by the script that writes the
-# tile's, from the final SDC without its driving cells. The tile's view
-# of the same corner stands for the eight tiles.
+# session with that corner alone loaded, from the final SDC without its
+# driving cells. The tile's view of the same corner stands for the eight
+# tiles.
 $(TOP_OUT)/abstract.stamp: FORCE $(TOP_OUT)/6_final.def
-	$(call top_stamp,$(TOP_OUT)/6_final.def $(TILE_FLOW)/abstract.tcl \
+	$(call top_stamp,$(TOP_OUT)/6_final.def $(TOP_FLOW)/abstract.tcl \
 	    $(foreach c,$(VIEW_CORNERS),$(TOP_TILE_ABSTRACT)/cpart_tile_$(c).lib),true)
 
 $(TOP_ABSTRACT)/cpart.lef: $(TOP_OUT)/abstract.stamp
@@ -22,7 +22,7 @@ $(TOP_ABSTRACT)/cpart.lef: $(TOP_OUT)/abstract.stamp
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_final_views.sdc
 	for corner in SS:slow FF:fast TT:typ; do \
 	    name=$${corner%%:*}; orfs=$${corner##*:}; \
-	    $(call top_run,$(TILE_FLOW)/abstract.tcl,$(@D)/cpart_$$name.lib,CORNERS=$$orfs \
+	    $(call top_run,$(TOP_FLOW)/abstract.tcl,$(@D)/cpart_$$name.lib,CORNERS=$$orfs \
 	        'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_ABSTRACT))/cpart_tile_TT.lib', \
 	        ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$$name \
 	        ABSTRACT_LIB=$(TOP_OUT_REAL)/abstract/cpart_$$name.lib \
