@@ -267,15 +267,24 @@ ci:
 
 # ---------------------------- sign-off ----------------------------
 
-# Every level from its sources to GDS, the whole sign-off of the tile and
-# then of the top (whose levels check reads the tile's run), and the
-# project's own checks. Each run writes build/signoff/NAME/.
-SIGNOFF_JOBS ?= 4
+# Every level from its sources to GDS, the kit update ECO of both levels,
+# the whole sign-off of each (the tile ahead of the top, whose levels
+# check reads the tile's run) and the project's own checks on the frozen
+# and the ECO layouts. Every run is made, each writes build/signoff/NAME/,
+# and the target fails if any of them failed.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco
 
 signoff:
 	$(MAKE) --no-print-directory synth-tile tile-final tile-abstract
-	$(MAKE) --no-print-directory synth-top top-final
-	signoff run signoff/cpart_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/cpart.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory synth-top top-final top-sources
+	$(MAKE) --no-print-directory tile-eco tile-eco-abstract tile-eco-equiv
+	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	test $$status -eq 0
 

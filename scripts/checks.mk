@@ -3,7 +3,7 @@
 # Project checks beside the sign-off command
 # ------------------------------------------------------------------
 
-.PHONY: checks check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-top-ir check-banned
+.PHONY: checks checks-eco check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-top-ir check-banned
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -226,6 +226,8 @@ check-targets: $(FLAT_INPUTS) scripts/clock_boundary.tcl scripts/vt_share.py scr
 # at the top, and its figures are estimates.
 CHECK_TOP_ODB     ?= $(TOP_RESULTS)/6_final.odb
 CHECK_TOP_SOURCES ?= signoff/cpart_sources.toml
+CHECK_TOP_IR_SPEF ?= $(BUILD)/cpart/6_final.spef
+CHECK_TOP_IR_TILE ?= $(BUILD)/cpart_tile/abstract/cpart_tile_TT.lib
 IR_TOP_LIMIT   := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/cpart.limits.toml)
 
 check-top-ir: $(CHECK_TOP_ODB) $(CHECK_TILE_SIGNOFF) scripts/top_ir.tcl $(TOP_FLOW)/supply_rc.tcl \
@@ -233,8 +235,8 @@ check-top-ir: $(CHECK_TOP_ODB) $(CHECK_TILE_SIGNOFF) scripts/top_ir.tcl $(TOP_FL
 	@mkdir -p $(CHECKS)/top_ir
 	@tile_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(CHECK_TILE_SIGNOFF)) || { echo "FAIL  no tile power in $(CHECK_TILE_SIGNOFF)"; exit 1; }; \
-	IR_ODB=$(CHECK_TOP_ODB) IR_LIBS="$(call check_libs,TT) $(BUILD)/cpart_tile/abstract/cpart_tile_TT.lib" \
-	IR_SDC=constraints/cpart_func.sdc IR_SPEF=$(BUILD)/cpart/6_final.spef IR_SUPPLY_RC=$(TOP_FLOW)/supply_rc.tcl \
+	IR_ODB=$(CHECK_TOP_ODB) IR_LIBS="$(call check_libs,TT) $(CHECK_TOP_IR_TILE)" \
+	IR_SDC=constraints/cpart_func.sdc IR_SPEF=$(CHECK_TOP_IR_SPEF) IR_SUPPLY_RC=$(TOP_FLOW)/supply_rc.tcl \
 	IR_TILE_MW=$$tile_mw IR_VOLTS=0.7 IR_LIMIT_PCT=$(IR_TOP_LIMIT) IR_SOURCE_UM=1.6 \
 	IR_SOURCES=$(CHECK_TOP_SOURCES) IR_OUT=$(CHECKS)/top_ir \
 	    $(call pnr_script,$(CHECK_THREADS),scripts/top_ir.tcl) > $(CHECKS)/top_ir/top_ir.log 2>&1; \
@@ -264,3 +266,20 @@ checks:
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The same checks on the kit update ECO of both levels, with its views,
+# its parasitics from the kit update's extraction rules and the reports
+# of its sign-off runs, into a folder of their own. The scan chains are
+# those of the frozen layouts, as the ECO keeps every flop.
+ECO_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile_eco/report.json
+ECO_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart_eco/report.json
+
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_eco \
+	    CHECK_TILE_DEF=$(BUILD)/cpart_tile_eco/6_final.def CHECK_TOP_DEF=$(BUILD)/cpart_eco/6_final.def \
+	    CHECK_TILE_SPEF=$(BUILD)/cpart_tile_eco/6_final.spef CHECK_TOP_SPEF=$(BUILD)/cpart_eco/6_final.spef \
+	    CHECK_TILE_LEF=$(BUILD)/cpart_tile_eco/abstract/cpart_tile.lef \
+	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_eco/abstract/cpart_tile_SS.lib \
+	    CHECK_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
+	    CHECK_TOP_ODB=$(BUILD)/cpart_eco/6_final.odb CHECK_TOP_IR_SPEF=$(BUILD)/cpart_eco/6_final.spef \
+	    CHECK_TOP_IR_TILE=$(BUILD)/cpart_tile_eco/abstract/cpart_tile_TT.lib
