@@ -30,6 +30,7 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 011   Top sign-off, first whole run      sign-off          +15.3      0         +6.6       \-             1,550  35,624 cells, 74.3%
 012   Tile sign-off, passing run         sign-off          +34.3      0         +6.5       \-             0      30,142 cells, 60.2%
 013   Top sign-off and own checks        sign-off          +15.9      0         +8.1       \-             0      36,618 cells
+014   Tile kit update ECO                ECO sign-off      +16.2      0         +9.1       \-             0      31,542 cells, 0 banned
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity

@@ -27,3 +27,17 @@ cpart_tile,setup_slack_ns,0.034326
 cpart_tile,synth_cells,19975
 cpart_tile,timed_endpoints,37678
 cpart_tile,wire_length_um,157905
+cpart_tile_eco,bench_values_per_cycle,7.92
+cpart_tile_eco,bench_wide_values_per_cycle,7.75
+cpart_tile_eco,cell_area_um2,5113.44
+cpart_tile_eco,core_area_um2,13040.8
+cpart_tile_eco,die_area_um2,13709.5
+cpart_tile_eco,excepted_endpoints,0
+cpart_tile_eco,exceptions,2
+cpart_tile_eco,hold_slack_ns,0.009128
+cpart_tile_eco,period_ns,0.909
+cpart_tile_eco,power_mw,30.375
+cpart_tile_eco,setup_slack_ns,0.016222
+cpart_tile_eco,synth_cells,19975
+cpart_tile_eco,timed_endpoints,37678
+cpart_tile_eco,wire_length_um,159560
