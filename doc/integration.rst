@@ -37,6 +37,11 @@ SDC             level and mode (``func``, ``shift``)   ``cpart/cpart_func.sdc`` 
 Pin order       tile edge                              ``cpart_tile/cpart_tile_pin_order.txt``
 ==============  =====================================  ==========================================
 
+The same views of the kit update ECO stand under ``build/views/eco/``.
+They are the views to integrate once the chip takes the kit update. The
+ECO keeps the outline, the pins and their order, so its LEFs equal the
+frozen ones, and its SPEFs are extracted with the kit update's rules.
+
 The kit has one set of extraction rules for all corners, so one SPEF a
 level serves every corner. The top's netlist instantiates ``cpart_tile``,
 whose own views stand beside it. The top's SPEF holds the top's nets
@@ -175,4 +180,5 @@ order.
 The banned list, the cell map and the scaled RC are derived from the
 installed kit when the design is built (Run 003: Kit Update Derivation).
 The ECO itself is described in section 12 of the Thornbill-CPART Engine
-Specification. It has not run yet, so no ECO view exists.
+Specification. The ECO tile passes sign-off with the kit update's RC
+(Run 014), and the ECO top's results are in Run 015.

@@ -33,10 +33,11 @@ $(TOP_ABSTRACT)/cpart.lef: $(TOP_OUT)/abstract.stamp
 top-abstract: $(TOP_ABSTRACT)/cpart.lef
 
 # Each level: GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC by
-# mode and the pin order. The kit has one set of extraction rules, so
+# mode and the pin order, for the frozen design and, under eco/, for its
+# kit update ECO, whose SPEF comes from the kit update's rules. The kit has one set of extraction rules, so
 # one SPEF serves every corner.
-views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart
+views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstract top-eco-abstract
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart $(VIEWS)/eco/cpart_tile $(VIEWS)/eco/cpart
 	cp $(TILE_OUT)/6_final.gds $(VIEWS)/cpart_tile/cpart_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/cpart_tile/cpart_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/cpart_tile/cpart_tile.spef
@@ -48,5 +49,11 @@ views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef
 	cp $(TOP_OUT)/6_final.spef $(VIEWS)/cpart/cpart.spef
 	cp $(TOP_ABSTRACT)/cpart.lef $(foreach c,$(VIEW_CORNERS),$(TOP_ABSTRACT)/cpart_$(c).lib) $(VIEWS)/cpart/
 	cp constraints/cpart_func.sdc constraints/cpart_shift.sdc $(VIEWS)/cpart/
+	for level in cpart_tile cpart; do \
+	    from=$(BUILD)/$${level}_eco; to=$(VIEWS)/eco/$$level; \
+	    cp $$from/6_final.gds $$to/$$level.gds && cp $$from/6_final.v $$to/$$level.v && \
+	    cp $$from/6_final.spef $$to/$$level.spef && cp $$from/abstract/* $$to/ || exit 1; \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$to/ || exit 1; \
+	done
 	cd $(VIEWS) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "views in $(VIEWS):"; cd $(VIEWS) && find . -type f | sort
