@@ -31,13 +31,14 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 012   Tile sign-off, passing run         sign-off          +34.3      0         +6.5       \-             0      30,142 cells, 60.2%
 013   Top sign-off and own checks        sign-off          +15.9      0         +8.1       \-             0      36,618 cells
 014   Tile kit update ECO                ECO sign-off      +16.2      0         +9.1       \-             0      31,542 cells, 0 banned
+015   Top kit update ECO                 ECO sign-off      +15.6      0         +5.7       \-             0      36,988 cells, 0 banned
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 013 give the sign-off command's figures, from the whole runs
+Runs 010 to 015 give the sign-off command's figures, from the whole runs
 on the layouts of Runs 007 and 008 and their later passes.
 Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
