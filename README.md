@@ -11,12 +11,13 @@ of its own logic.
 
 ![Routed engine, eight tiles around the spine](doc/img/cpart_routed.png)
 
-**The design is not signed off.** At RTL freeze the tile ends its whole
-sign-off run with SIGNOFF PASS (Run 012). The top passes every check that
-the sign-off command can make (Run 013), but the command cannot run its
-power and IR checks at the top, so those stay open in `signoff/pending`
-with a `tool:` reason and an own estimate in their place. The kit update
-ECO is built for the tile and under way for the top.
+**The design is not signed off.** The tile ends its whole sign-off run
+with SIGNOFF PASS, both frozen (Run 012) and after the kit update ECO
+(Run 014). The top passes every check that the sign-off command can make,
+frozen (Run 013) and after the ECO, whose run ends SIGNOFF OPEN (Run 015).
+The command cannot run its power and IR checks at the top, so those stay
+open in `signoff/pending` with a `tool:` reason and an own estimate in
+their place. Two own checks miss on the ECO top, as listed below.
 
 ## RTL freeze
 
@@ -60,17 +61,31 @@ timing view or on an estimate are marked so.
 | Coverage, lines and branches | >= 90% | 100%, 99.5% | 99.7%, 99.7% | 012, 013 |
 | Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 93.3%, 95% | 012, 013 |
 | Scan shift through every chain | all 40 chains | 4 chains pass | 40 chains pass | 013 |
-| Banned cells after the kit update | 0 at both levels | 0 of 31,542 (ECO) | ECO in progress | 013 |
-| Outline, pins and SRAMs after the kit update | unchanged | frozen check passes (ECO) | ECO in progress | |
 | Sign-off | SIGNOFF PASS | PASS | FAIL (see pending) | 012, 013 |
+
+The same targets after the kit update ECO, with the kit update's RC, are
+given in the next table (Runs 014 and 015, on ECO layouts that the files
+of commit `126a0fc` rebuild unchanged).
+
+| Target | Limit | Tile ECO | Top ECO | Run |
+|---|---|---|---|---|
+| Setup at `SS`, `func` | slack >= 0 | +16.2 ps | +15.6 ps | 014, 015 |
+| Hold at `FF`, both modes | slack >= 0 | +9.1 ps | +5.7 ps | 014, 015 |
+| Flat timing across the hierarchy | slack >= 0 between registers | setup +5.4 ps, hold +8.2 ps | | 015 |
+| Static IR drop per rail | tile <= 1.0%, top <= 2.0% | 0.57%, 0.60% | own estimate 1.68% VDD, 2.03% VSS (missed) | 014, 015 |
+| Tile boundary clock arrival | within 45 ps of the edge's mean | | 46.3 ps at `u_tile1` (missed) | 015 |
+| Port-register clock skew | within 45 ps | 35.8 ps | 16.1 ps | 014, 015 |
+| Banned cells | 0 at both levels | 0 of 31,542 | 0 of 36,988 | 014, 015 |
+| Outline, pins, SRAMs, top floorplan | unchanged | unchanged | unchanged | 014, 015 |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 93.3%, 95% | 014, 015 |
+| Sign-off | SIGNOFF PASS | PASS | OPEN (power and IR, `tool:`) | 014, 015 |
 
 The SRAM has a typical timing view only, so paths through it carry a 10%
 derate and its power is taken at the specification's 3 mW. The top's IR
 figure is the own check `check-top-ir`, the router's drop analysis at the
 113 M9 feed points with each tile at its own run's power, because the
 sign-off command stops its power and IR checks at the top (see the
-pending list). The tile's ECO figures are from a partial sign-off run and
-are described in the run records once its whole run has ended.
+pending list).
 
 ## State
 
@@ -78,19 +93,26 @@ Closed: the specification, the interface description, the design review
 table with both reviews' cases, the reference model and the testbench (eleven
 runs, all passing on the RTL at both levels, with coverage and mutants),
 synthesis, floorplans, power grids, scan, placement, clock trees, routing
-and GDS at both levels, the whole sign-off of both levels, the project's
+and GDS at both levels, the whole sign-off of both levels, the kit
+update ECO of both levels with its sign-off, the project's
 own checks of scan shift, four-state reset, flat timing, SLVT share, clock
 arrival and the top's IR estimate, RTL freeze, and the hand-off views.
 
 Open, with their figures in `signoff/pending`:
 
-- the top's power and IR checks, which the sign-off command stops because
-  the locked limits give the SRAM's power at the top, where the SRAMs sit
-  inside the tile (a fault of the command's reading of the limits, listed
-  with `tool:`; the own estimate stands in);
+- the top's power and IR checks, frozen and ECO, which the sign-off
+  command stops because the locked limits give the SRAM's power at the
+  top, where the SRAMs sit inside the tile (a fault of the command's
+  reading of the limits, listed with `tool:`; the own estimate
+  `check-top-ir` stands in);
 - the IR share of the top in `check-targets`, for the same reason;
-- the kit update ECO of the top, and with it the banned-cell check at the
-  top.
+- on the ECO top, the registers on the top side of `u_tile1` and
+  `u_tile5`, clocked 46.3 ps from their edge's mean against 45 ps;
+- on the ECO top, the own VSS drop estimate of 2.03% against 2.0%, at the
+  dense spine cluster beside the west column.
+
+CI (`make ci`) ran in a clean clone in 41 minutes against an aim of 20,
+with the two benches' mutant runs taking most of it.
 
 Full throughput holds for data pages of 1 to 8 beats. A longer page is
 legal but holds the column stream while one tile drains it. The top's own
@@ -128,11 +150,12 @@ command is `make ci`, which `.ci/run` calls.
 | Command | Result |
 |---|---|
 | `make ci` | the bench with coverage and mutants at both levels, the kit update check, both levels through placement with their checks, the equivalence of the placed tile, the Vt report and the early sign-off of both levels; it ends on a count of passed and failed steps |
-| `make` or `make views` | both levels to their final layouts and the hand-off views (GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | both levels from synthesis to GDS, the whole sign-off of the tile and then of the top, and the project's own checks |
+| `make` or `make views` | both levels to their final and ECO layouts and the hand-off views (GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC) in `build/views/` and `build/views/eco/` |
+| `make signoff` | both levels from synthesis to GDS and through the ECO, the whole sign-off of all four configurations, and the own checks on the frozen and ECO layouts |
 | `make synth` | synthesis of the tile and the top |
 | `make tile-final`, `make top-final` | each level from synthesis to its final layout and GDS |
 | `make tile-abstract` | the tile's LEF and Liberty at `SS`, `TT` and `FF` |
 | `make checks` | scan shift, four-state reset, flat timing, targets, the top's IR estimate and banned cells |
-| `make tile-eco` | the tile's kit update ECO on its frozen routed database, with `tile-eco-abstract` and `tile-eco-equiv` |
+| `make tile-eco`, `make top-eco-final` | each level's kit update ECO on its frozen routed database, with `tile-eco-abstract`, `tile-eco-equiv`, `top-eco-abstract` and `top-eco-equiv` |
+| `make checks-eco` | the own checks on the ECO layouts |
 | `make kit-update` | banned cells, cell map and scaled RC of the kit update |
