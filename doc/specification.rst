@@ -872,21 +872,29 @@ Vt share             SLVT at most 32% of cells     ``scripts/vt_share.py``
                      per level                     (``make vt-report``)
 Kit update           banned list, map and RC       ``scripts/kit_update.py``
                      derived and checked           (``make kit-check``)
-Kit update           no banned instance at either  not yet written
-                     level after the ECO
-Scan                 shift simulation through      not yet written
-                     every chain
-Reset                four-state run, no control    not yet written
+Kit update           no banned instance at either  ``scripts/banned_cells.py``
+                     level after the ECO           (``make check-banned``)
+Scan                 shift simulation through      ``make check-scan-tile``,
+                     every chain                   ``make check-scan-top``
+Reset                four-state run, no control    ``make check-xprop``
                      output unknown after reset
-Flat timing          both levels' netlists and     not yet written
-                     parasitics together
-Tile boundary        clock skew and insertion      not yet written
-                     delay at the port registers
+Flat timing          both levels' netlists and     ``scripts/flat_timing.tcl``
+                     parasitics together           (``make check-flat-timing``)
+Tile boundary        clock skew and insertion      ``scripts/clock_boundary.tcl``
+                     delay at the port registers   (``make check-targets``)
+IR share             each level's drop against     ``scripts/ir_share.py``
+                     its share, the sum 3%         (``make check-targets``)
+Top IR drop          the router's drop analysis    ``scripts/top_ir.tcl``
+                     of the top at the M9 points   (``make check-top-ir``)
 ===================  ============================  ==================================
 
-CI runs ``signoff run --only lock,design,bench`` at both levels, the flow
-through global placement of the tile, the equivalence of that netlist with
-the RTL, ``signoff run --early`` on each level and the floorplan check.
+``make checks`` runs them on the frozen layouts and ``make checks-eco`` on
+the ECO's.
+
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels, the flow through global placement of both levels, the
+equivalence of the placed tile's netlist with the RTL, ``signoff run
+--early`` on each level and the floorplan checks.
 The full build to GDS of both levels and both ECOs, with the whole
 sign-off and the checks above, runs outside CI. A target that is not met
 yet is listed with its figure in ``signoff/pending``.
