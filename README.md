@@ -111,7 +111,7 @@ Open, with their figures in `signoff/pending`:
 - on the ECO top, the own VSS drop estimate of 2.03% against 2.0%, at the
   dense spine cluster beside the west column.
 
-CI (`make ci`) ran in a clean clone in 41 minutes against an aim of 20,
+CI (`make ci`) ran in a clean clone in 44 minutes at commit `158cd3b`, against an aim of 20,
 with the two benches' mutant runs taking most of it.
 
 Full throughput holds for data pages of 1 to 8 beats. A longer page is
