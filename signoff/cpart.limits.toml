@@ -87,8 +87,8 @@ ir_drop_pct = 2.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
+# The SRAMs are inside the hardened tile, whose limits give their 3 mW,
+# so each tile counts here at the power of its own run.
 
 # ---------------------------- throughput ---------------------------
 
@@ -96,3 +96,11 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_values_per_cycle"
 min    = 7.6
+
+# ------------------------------ outline ----------------------------
+
+# Four tiles of 145.908 um by 93.960 um in a row with three 10.044 um
+# channels, the 50.22 um spine and the two edge columns, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 154914

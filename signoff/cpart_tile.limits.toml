@@ -47,3 +47,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# ------------------------------ outline ----------------------------
+
+# 145.908 um by 93.960 um, from the cells and SRAMs at 53% starting
+# utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 13710
