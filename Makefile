@@ -268,23 +268,79 @@ ci:
 # ---------------------------- sign-off ----------------------------
 
 # Every level from its sources to GDS, the kit update ECO of both levels,
-# the whole sign-off of each (the tile ahead of the top, whose levels
-# check reads the tile's run) and the project's own checks on the frozen
-# and the ECO layouts. Every run is made, each writes build/signoff/NAME/,
-# and the target fails if any of them failed.
-SIGNOFF_JOBS    ?= 4
+# the whole sign-off of each and the project's own checks on the frozen
+# and the ECO layouts. The frozen and the ECO chains run side by side,
+# the tile ahead of the top in each, as the top's levels check reads the
+# tile's run. Every run is made, each writes build/signoff/NAME/, and the
+# target fails if any of them failed.
+#
+# A whole run is made again only when the content of what it reads has
+# changed: its configuration, the RTL, bench, constraints, design files,
+# limits and feed points, the built files that its configuration names,
+# its own rows of signoff/pending, the report of the tile's run for a
+# top, the command's version and the thread count. Otherwise the report
+# of the last run of the same inputs stands. Each run notes the commit
+# and the time it was made at, and the summary prints them, so that a
+# reused run shows as one.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_RECORD  ?= --record
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_STAMPS  := $(BUILD)/signoff_inputs
+SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.json signoff/*.limits.toml \
+                     signoff/*_sources.toml) design.json)
 
+# The tile whose run a top's levels check reads
+SIGNOFF_TILE_cpart     := cpart_tile
+SIGNOFF_TILE_cpart_eco := cpart_tile_eco
+
+# Built files named in a configuration
+signoff_built = $(sort $(shell sed -n 's/.*"\(build\/[^"]*\)".*/\1/p' signoff/$(1).toml))
+
+define signoff_config
+$(SIGNOFF_STAMPS)/$(1)/inputs.stamp: FORCE $(if $(SIGNOFF_TILE_$(1)),$(SIGNOFF_STAMPS)/$(SIGNOFF_TILE_$(1))/verdict.txt)
+	@mkdir -p $$(@D)
+	@grep '^$(1):' signoff/pending > $$(@D)/pending.rows || true
+	$$(call stamp,signoff/$(1).toml $(SIGNOFF_SOURCES) $$(call signoff_built,$(1)) $$(@D)/pending.rows \
+	    $(if $(SIGNOFF_TILE_$(1)),$(SIGNOFF_OUT)/$(SIGNOFF_TILE_$(1))/report.json),$(SIGNOFF_VERSION) -j $(SIGNOFF_JOBS))
+
+$(SIGNOFF_STAMPS)/$(1)/verdict.txt: $(SIGNOFF_STAMPS)/$(1)/inputs.stamp
+	rm -f $$@
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) \
+	    > $$(@D)/run.log 2>&1 || true
+	grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR)' $$(@D)/run.log > $$@.new \
+	    || { tail -20 $$(@D)/run.log; echo "FAIL  no verdict in $$(@D)/run.log"; exit 1; }
+	test -s $(SIGNOFF_OUT)/$(1)/report.json
+	echo "made at commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo ' with changes'), $$$$(date -u '+%F %H:%M') UTC" >> $$@.new
+	mv $$@.new $$@
+
+.PHONY: signoff-$(1)
+signoff-$(1): $(SIGNOFF_STAMPS)/$(1)/verdict.txt
+	@cat $$<
+	@grep -q '^SIGNOFF PASS' $$<
+endef
+
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
+
+# The runs of each chain, on layouts already built
+.PHONY: signoff-frozen signoff-eco
+signoff-frozen: $(SIGNOFF_STAMPS)/cpart/verdict.txt
+signoff-eco: $(SIGNOFF_STAMPS)/cpart_eco/verdict.txt
+
+# Layouts first, in one chain, so that the two chains never build the
+# same stage at once; then the runs of both chains side by side.
 signoff:
 	$(MAKE) --no-print-directory synth-tile tile-final tile-abstract
 	$(MAKE) --no-print-directory synth-top top-final top-sources
-	$(MAKE) --no-print-directory tile-eco tile-eco-abstract tile-eco-equiv
+	$(MAKE) --no-print-directory kit-update tile-eco tile-eco-abstract tile-eco-equiv
 	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	    echo "$$config:"; cat $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || echo "no verdict"; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	test $$status -eq 0
-
