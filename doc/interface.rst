@@ -60,16 +60,24 @@ while ``col_valid`` is high and ``col_ready`` is low. ``col_desc`` is read
 only on a beat with ``col_first``. A page runs from a beat with
 ``col_first`` to the next beat with ``col_last``, and a one-beat page has
 both flags. A beat with ``col_first`` that arrives before the ``col_last``
-of the page in progress is taken as a further beat of that page.
+of the page in progress is taken as a further beat of that page. A beat
+without ``col_first`` outside a page is accepted and discarded, and sets no
+flag.
 
 1.2 Line port
 -------------
 
 A line transfers at a rising edge of ``clk`` where ``line_valid`` and
 ``line_ready`` are both high. Once ``line_valid`` is high, the line and its
-tags stay stable until the line transfers. ``line_ready`` acts in the
-cycle in which it is driven, and arrives with the line port's input delay
-of 410 ps.
+tags stay stable until the line transfers, except at a core reset
+(section 5.1). ``line_ready`` acts in the cycle in which it is driven, and
+arrives with the line port's input delay of 410 ps.
+
+``line_ready`` may change in any cycle, and is ignored while ``line_valid``
+is low. It may also stay low for any number of cycles. The engine then
+keeps every record, stops taking beats once its buffers are full and
+holds ``col_ready`` low until lines leave again. Back-pressure never loses
+or repeats a line.
 
 1.3 Register port
 -----------------
@@ -85,10 +93,13 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The engine lowers ``reg_ack``. The host may raise ``reg_req`` again only
    after it has seen ``reg_ack`` low.
 
-Every access takes effect exactly once, between the rise of ``reg_req`` and
-the rise of ``reg_ack``. With both clocks running and no reset active,
-``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req`` and falls within
-8 cycles of the fall of ``reg_req``.
+Outside a reset, every access takes effect exactly once, between the rise
+of ``reg_req`` and the rise of ``reg_ack``. With both clocks running and no
+reset active, ``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req``
+and falls within 8 cycles of the fall of ``reg_req``. The port carries one
+transfer at a time, so two accesses never meet, and a read that follows a
+write to the same address returns the state that the write left, with any
+events counted since.
 
 2 Pages
 =======
@@ -136,18 +147,24 @@ Kind                ``B``
 
 A page always ends on the beat that carries ``col_last``. If that beat is
 not beat ``B - 1``, ``STATUS.length_error`` is set. Values or entries that
-lie beyond ``count`` are dropped, and values that ``count`` promises beyond
-the last beat are not produced. The next page starts normally.
+lie beyond ``count`` are dropped, and values or entries that ``count``
+promises beyond the last beat are not produced. The next page starts
+normally.
 
 2.3 Dictionary load (kind 0)
 ----------------------------
 
 Entry ``i`` of the page is written to dictionary index ``first + i`` in
 every tile. Entries whose index is 512 or more are dropped. The dictionary
-size becomes ``min(512, first + count)`` for every value that follows the
-load in the stream. Entries that have not been written since the last
-core reset hold undefined values. After a core reset the dictionary size
-is 0.
+size becomes ``min(512, first + count)``, also when the page ends early,
+and the entries that such a page does not carry keep their earlier values.
+An entry that has never been written holds an undefined value. After a
+core reset the dictionary size is 0 (section 5.1).
+
+Loads and data pages act in stream order in every tile. A value looks up
+the entries and the size left by every load page ahead of its own page in
+the column stream, and by none behind it, even when its page still waits
+in a tile as the load arrives.
 
 2.4 Dictionary codes (kind 1) and plain integers (kind 2)
 ---------------------------------------------------------
@@ -203,8 +220,10 @@ before the flush and precedes every line of records from after it.
 
 Each tile keeps one bit string for each partition. Records are appended
 to it in the order in which the tile takes their values, each record
-least significant bit first. The string is cut into 512-bit lines:
-bit ``j`` of a line is ``line_data[j]``, so word ``k`` of the line is
+least significant bit first. Values of one partition in consecutive
+cycles are appended in that order, each at the bit position that the one
+before it left. The string is cut into 512-bit lines: bit ``j`` of a
+line is ``line_data[j]``, so word ``k`` of the line is
 ``line_data[64*k+63 : 64*k]``. A full line has ``line_bits`` equal to 512.
 A closing line has ``line_bits`` below 512, and the bits at and above
 ``line_bits`` are undefined.
@@ -212,7 +231,9 @@ A closing line has ``line_bits`` below 512, and the bits at and above
 ``line_tile`` names the tile (0 to 3 the north row, 4 to 7 the south row,
 each row numbered west to east) and ``line_part`` the partition. Lines of
 one tile and partition leave in the order in which they were filled.
-Lines of different tiles or partitions may leave in any order.
+Lines of different tiles or partitions may leave in any order. When
+several tiles have lines ready in the same cycle, the lines leave one per
+cycle and each leaves exactly once.
 
 A data page goes whole to one tile. Which tile takes a page depends on
 timing and is not specified. Within one tile, pages are taken in stream
@@ -225,8 +246,11 @@ as long as the pages' row numbers rise.
 4.1 Register map
 ----------------
 
-Registers are 32 bits wide. A read of an address that is not listed
-returns 0, and a write to it is ignored.
+Registers are 32 bits wide. Bits 1:0 of ``reg_addr`` are ignored, so any
+byte address selects the register of its word (0x005 to 0x007 reach
+``CONFIG``). A read of an address that is not listed returns 0, and a
+write to it is ignored. Bits that a register does not list read 0. Writes
+to them, to ``ID`` and to ``STATUS`` bit 8 are ignored.
 
 =======  ===============  ======  =============  =====================================
 Offset   Name             Access  Reset          Contents
@@ -235,15 +259,22 @@ Offset   Name             Access  Reset          Contents
 0x004    ``CONFIG``       RW      0x0000_1010    record fields (4.3)
 0x008    ``SEED``         RW      0xFFFF_FFFF    CRC-32C seed
 0x00C    ``STATUS``       RW1C    0x0000_0000    sticky error flags (4.4)
-0x010    ``PAGE_COUNT``   RO/WC   0              pages accepted at the column port
+0x010    ``PAGE_COUNT``   RO/WC   0              beats with ``col_first`` accepted
 0x014    ``BEAT_COUNT``   RO/WC   0              beats accepted at the column port
 0x018    ``LINE_COUNT``   RO/WC   0              lines sent at the line port
 =======  ===============  ======  =============  =====================================
 
 RW1C bits are cleared by writing 1. A write of any value to a WC counter
-clears it. Counters count modulo 2\ :sup:`32`. Where an event meets a
-clearing write in one cycle, the event wins: an error flag stays set, and
-a counter reads 1 after the clear.
+clears it. Counters count modulo 2\ :sup:`32`. ``PAGE_COUNT`` also counts
+a beat with ``col_first`` inside a page, and ``BEAT_COUNT`` also counts
+discarded beats. Where an event meets a clearing write in one cycle, the
+event wins: an error flag stays set, and a counter reads 1 after the clear.
+
+A read returns the register's contents at one edge of ``clk`` between the
+rise of ``reg_req`` and the rise of ``reg_ack``, all 32 bits from that
+edge. A counter read while it counts therefore returns at least the count
+of events before the rise of ``reg_req`` and at most that of events before
+the rise of ``reg_ack``.
 
 4.2 ID
 ------
@@ -268,7 +299,8 @@ Bits     Field           Reset  Meaning
 
 A write of ``CONFIG`` whose ``code_bits`` or ``row_bits`` exceeds 32, or
 whose sum lies outside 1 to 48, is not taken and sets
-``STATUS.config_error``. Reads return the values last taken.
+``STATUS.config_error``. Reads return the values last taken at once,
+whether or not pages use them yet.
 
 Writes of ``CONFIG`` and ``SEED`` take effect at a page boundary of the
 column stream. Every data page whose first beat is accepted after the
@@ -287,51 +319,80 @@ Bit    Field               Set by
 1      ``length_error``    a page whose last flag is not on its expected beat
 2      ``kind_error``      a page of a reserved kind
 3      ``config_error``    a ``CONFIG`` write that was not taken
-8      ``config_pending``  read only: a taken write has not reached the tiles
+8      ``config_pending``  read only: a taken write waits for a data page
 =====  ==================  ====================================================
+
+``config_pending`` is set by a taken ``CONFIG`` write and by every ``SEED``
+write. It clears when the next data page in the column stream starts, and
+stays set as long as no data page follows.
 
 5 Resets
 ========
 
 Both resets are synchronous and active low, and are specified by the
-edges of their own clock at which they are sampled.
+edges of their own clock at which they are sampled. No port takes a beat,
+a line or a register access into logic that is in reset.
 
 5.1 Core reset
 --------------
 
-``rst_n`` must be held low for at least 16 rising edges of ``clk``. Let
-edge 0 be the first edge at which it is sampled low.
+``rst_n`` must be held low for at least 16 rising edges of ``clk``. This
+covers the register stages that carry it to the tiles, and clears
+everything in flight between the top and the tiles. Let edge 0 be the
+first edge at which it is sampled low, and edge L the last.
 
-- ``col_ready`` and ``line_valid`` are low from edge 0 onwards. A beat or
-  line that transferred at edge 0 or earlier and was not yet delivered is
-  lost, like every page, record and line held in the engine.
-- The configuration, status and counters return to their reset values.
-  The dictionary size becomes 0. Dictionary contents are not cleared.
-- A register request that is pending is not acknowledged while ``rst_n``
-  is low. It completes after the reset, on the reset register values. A
-  request already acknowledged completes normally.
-- ``col_ready`` rises no later than 16 edges after the last edge at which
-  ``rst_n`` is sampled low.
-- After the reset, beats are accepted and discarded until a beat with
-  ``col_first``, so a source that continues an interrupted page loses
-  only the rest of that page.
+- ``col_ready`` and ``line_valid`` are low from edge 0 onwards.
+  ``line_valid`` falls at edge 0 even if its line has not transferred. A
+  beat or line that transferred at edge 0 or earlier and was not yet
+  delivered is lost, like every page, record and line held in the engine.
+- ``col_ready`` rises at edge L + 3, so the first beat can transfer at edge
+  L + 4. Beats are then accepted and discarded until a beat with
+  ``col_first``, so a source that continues an interrupted page loses only
+  the rest of that page. ``line_ready`` is ignored until the first line of
+  a page accepted after the reset.
+- The configuration, status and counters return to their reset values, and
+  the dictionary size becomes 0. Dictionary entries are not cleared, but
+  an entry written by a load page that was still in progress in any tile at
+  edge 0 is undefined. A load page is complete in every tile once a later
+  flush has sent all its closing lines.
+- A register access performed before edge 0 completes normally, and its
+  ``reg_ack`` may rise while ``rst_n`` is low. Every access acknowledged
+  before edge 0 is one of these, and the reset undoes a write among them.
+  Every other access that the port takes before edge L + 1 waits, is
+  performed on the reset values at edge L + 3, L + 4 or L + 5, and is
+  acknowledged within 8 ``reg_clk`` cycles of that edge. A request taken
+  later is performed normally, at edge L + 4 or later.
 
 5.2 Register port reset
 -----------------------
 
-``reg_rst_n`` must be held low for at least 8 rising edges of ``reg_clk``.
-``reg_ack`` is low from the first edge at which it is sampled low. A
-transfer that the host started before the reset may or may not have taken
-effect. A ``reg_req`` that stays high through the reset is taken as a new
-request after it. After the reset the port is idle, and the core side is not
-affected: traffic on the column and line ports goes on.
+``reg_rst_n`` must be held low for at least 8 rising edges of ``reg_clk``,
+with ``clk`` running, which lets a transfer in flight clear in both clock
+domains. Let edge 0 be the first ``reg_clk`` edge at which it is
+sampled low.
+
+- ``reg_ack`` is low from edge 0 onwards, and no request is taken while
+  ``reg_rst_n`` is sampled low.
+- A transfer that the host started before edge 0 has taken effect once
+  or not at all when the reset ends, and one whose ``reg_ack`` rose has
+  taken effect. A ``reg_req`` that stays high through the reset is taken as
+  a new request after it, so its access can take effect twice.
+- The port is idle when the reset ends. A request sampled at the first
+  edge at which ``reg_rst_n`` is high is taken at that edge and acknowledged
+  within 8 ``reg_clk`` cycles.
+- The core side is not affected. The registers and the dictionary keep
+  their contents, events are still counted, and traffic on the column and
+  line ports goes on.
 
 5.3 Both resets
 ---------------
 
 The two resets may be applied together or overlap in any way. The port
 returns to the idle state once both have been held for their minimum
-lengths.
+lengths. A register access that waits for the end of a core reset may be
+dropped by a register port reset (section 5.2). At power-up both resets
+must be applied with both clocks running, because only ``reg_rst_n``
+brings the register port to its idle state.
 
 6 Performance
 =============
