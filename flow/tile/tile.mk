@@ -3,7 +3,7 @@
 # Tile layout stages, views and checks
 # ------------------------------------------------------------------
 
-.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-whatif \
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-whatif tile-clock-view \
         tile-check tile-picture tile-place-checks
 
 -include tools/layout.mk
@@ -204,6 +204,32 @@ $(TILE_ABSTRACT)/cpart_tile.lef: $(TILE_OUT)/abstract.stamp
 	$(PYTHON) scripts/pin_order.py $@ > $(@D)/cpart_tile_pin_order.txt
 
 tile-abstract: $(TILE_ABSTRACT)/cpart_tile.lef
+
+# ----------------------- clock view for the top -------------------
+
+# The timing view's tree paths end at the tile's latest register, so the
+# top's tree, which balances against them, clocks the top's registers
+# later than the mean arrival that the tile's port budgets count from.
+# This copy of each corner's view takes the mean instead. Only the tree
+# builder reads those paths.
+TILE_CLOCK_VIEW := $(TILE_OUT)/clock_view
+
+$(TILE_CLOCK_VIEW)/view.stamp: FORCE $(TILE_ABSTRACT)/cpart_tile.lef
+	$(call tile_stamp,$(TILE_OUT)/$(TILE_ABSTRACT_STAGE).def $(TILE_FLOW)/clock_latency.tcl scripts/clock_view.py \
+	    $(TILE_ABSTRACT)/cpart_tile_SS.lib $(TILE_ABSTRACT)/cpart_tile_FF.lib,echo $(TILE_ABSTRACT_STAGE))
+
+$(TILE_CLOCK_VIEW)/cpart_tile_SS.lib: $(TILE_CLOCK_VIEW)/view.stamp
+	rm -f $(@D)/*.lib
+	for corner in SS:slow FF:fast; do \
+	    name=$${corner%%:*}; orfs=$${corner##*:}; \
+	    $(call tile_run,$(TILE_FLOW)/clock_latency.tcl,$(@D)/latency_$$name.txt,CORNERS=$$orfs, \
+	        ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_CORNER=$$name \
+	        LATENCY_FILE=$(TILE_OUT_REAL)/clock_view/latency_$$name.txt) || exit 1; \
+	    $(PYTHON) scripts/clock_view.py $(TILE_ABSTRACT)/cpart_tile_$$name.lib $(@D)/latency_$$name.txt \
+	        $(@D)/cpart_tile_$$name.lib || exit 1; \
+	done
+
+tile-clock-view: $(TILE_CLOCK_VIEW)/cpart_tile_SS.lib
 
 # ------------------------- what-if timing -------------------------
 

@@ -24,8 +24,9 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/cpart_func.sdc
 TILE_LEF                   = $(TILE_ABSTRACT)/cpart_tile.lef
 export ADDITIONAL_LEFS     = $(TILE_LEF)
 export CORNERS             = slow fast
-export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/cpart_tile_SS.lib
-export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/cpart_tile_FF.lib
+TILE_TIMING               ?= $(TILE_ABSTRACT)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(TILE_TIMING)/cpart_tile_SS.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(TILE_TIMING)/cpart_tile_FF.lib
 
 DONT_USE_FILE ?= $(PROJECT_DIR)/flow/dont_use.tcl
 ifeq ($(wildcard $(DONT_USE_FILE)),)
@@ -102,7 +103,9 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_report.tcl
 
 # The tree builder reads each tile's insertion delay from its timing
 # view and starts the tile's branch that much earlier, so the flops on
-# both sides of a tile boundary see the same edge. Its options come from
+# both sides of a tile boundary see the same edge. The make call gives
+# it the tile's clock view as TILE_TIMING, whose insertion delay is the
+# tile's mean register latency and not its latest. Its options come from
 # the make call, with a skew bound that keeps the port registers near
 # the mean arrival that the port budgets count from.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/tools/top_cts.tcl

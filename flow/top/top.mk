@@ -104,15 +104,18 @@ top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/cong
 
 -include tools/layout.mk
 
+TOP_TILE_CLOCK := $(BUILD)/cpart_tile/clock_view
 TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/layout.mk \
-                  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
+                  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl \
+                  $(TOP_TILE_CLOCK)/cpart_tile_SS.lib $(TOP_TILE_CLOCK)/cpart_tile_FF.lib
 
-$(TOP_OUT)/cts.stamp: FORCE $(TOP_OUT)/place.stamp
+$(TOP_OUT)/cts.stamp: FORCE $(TOP_OUT)/place.stamp $(TOP_TILE_CLOCK)/cpart_tile_SS.lib
 	$(call top_stamp,$(TOP_CTS_INPUTS),echo '$(TOP_CTS_ARGS)'; $(call top_sections,clock tree))
 
 $(TOP_OUT)/4_cts.def: $(TOP_OUT)/cts.stamp $(TOP_OUT)/3_place.def
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(call top_flow,do-cts CTS_ARGS="$(TOP_CTS_ARGS)") > $(TOP_LOGS)/cts.log 2>&1 \
+	$(call top_flow,do-cts CTS_ARGS="$(TOP_CTS_ARGS)" TILE_TIMING=$(abspath $(TOP_TILE_CLOCK))) \
+	    > $(TOP_LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/cts.log; exit 1; }
 	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,4_cts))
 
