@@ -35,16 +35,17 @@ def main():
     arguments = parser.parse_args()
 
     latency = read_latency(arguments.latency)
-    mean = float(latency["mean_ps"])
+    target = (float(latency["port_earliest_ps"]) + float(latency["port_latest_ps"])) / 2
     latest = float(latency["latest_ps"])
-    if not 0 < mean <= latest:
-        print(f"FAIL: mean latency {mean} ps and latest {latest} ps do not fit")
+    if not 0 < target <= latest:
+        print(f"FAIL: port register latency {target} ps and latest {latest} ps do not fit")
         return 1
-    ratio = mean / latest
+    ratio = target / latest
 
     # The model's tree paths end at the earliest and the latest register.
-    # Both are scaled by the mean's share of the latest, so that the top's
-    # tree meets each tile at the arrival that its port budgets count from.
+    # Both are scaled by the share of the latest that lies at the middle
+    # of the port registers' latencies, so that the top's tree clocks the
+    # registers on its side of the boundary in the middle of the tile's.
     lines = open(arguments.lib).readlines()
     output = []
     in_tree_path = False
@@ -68,7 +69,7 @@ def main():
         return 1
     with open(arguments.out, "w") as view:
         view.write("".join(output))
-    print(f"{arguments.out}: tree paths scaled by {ratio:.4f} (mean {mean:.1f} ps, latest {latest:.1f} ps)")
+    print(f"{arguments.out}: tree paths scaled by {ratio:.4f} (port registers {target:.1f} ps, latest {latest:.1f} ps)")
     return 0
 
 

@@ -55,10 +55,13 @@ if {[llength $port_clocks] == 0 || [llength $all_clocks] == 0} {
 set port_arrivals [lmap pin $port_clocks {get_property $pin arrival_max_rise}]
 set all_arrivals  [lmap pin $all_clocks {get_property $pin arrival_max_rise}]
 set port_mean [mean_of $port_arrivals]
+set port_earliest [tcl::mathfunc::min {*}$port_arrivals]
+set port_latest   [tcl::mathfunc::max {*}$port_arrivals]
 set all_mean  [mean_of $all_arrivals]
 set latest    [tcl::mathfunc::max {*}$all_arrivals]
 
 set out [open $::env(LATENCY_FILE) w]
-puts $out [format "corner %s port_registers %d port_mean_ps %.2f registers %d mean_ps %.2f latest_ps %.2f" \
-  $::env(ABSTRACT_CORNER) [llength $port_clocks] $port_mean [llength $all_clocks] $all_mean $latest]
+puts $out [format "corner %s port_registers %d port_earliest_ps %.2f port_mean_ps %.2f port_latest_ps %.2f" \
+  $::env(ABSTRACT_CORNER) [llength $port_clocks] $port_earliest $port_mean $port_latest]
+puts $out [format "registers %d mean_ps %.2f latest_ps %.2f" [llength $all_clocks] $all_mean $latest]
 close $out

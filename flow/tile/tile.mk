@@ -209,9 +209,9 @@ tile-abstract: $(TILE_ABSTRACT)/cpart_tile.lef
 
 # The timing view's tree paths end at the tile's latest register, so the
 # top's tree, which balances against them, clocks the top's registers
-# later than the mean arrival that the tile's port budgets count from.
-# This copy of each corner's view takes the mean instead. Only the tree
-# builder reads those paths.
+# after every register on the tile's side of the boundary. This copy of
+# each corner's view takes the middle of the tile's port registers
+# instead. Only the tree builder reads those paths.
 TILE_CLOCK_VIEW := $(TILE_OUT)/clock_view
 
 $(TILE_CLOCK_VIEW)/view.stamp: FORCE $(TILE_ABSTRACT)/cpart_tile.lef
