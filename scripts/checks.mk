@@ -166,24 +166,37 @@ FLAT_INPUTS    = $(CHECKS)/tile/netlist.v $(CHECKS)/top/netlist.v scripts/flat_d
                  $(if $(CHECK_TILE_SPEF),,$(CHECKS)/tile/estimate.spef) \
                  $(if $(CHECK_TOP_SPEF),,$(CHECKS)/top/estimate.spef)
 
-# Mode, corners, script and report
+# Mode, corners, script, report, and the constraints unless the mode's SDC
 flat_run = FLAT_MODE=$(1) FLAT_CORNERS="$(2)" FLAT_REPORT=$(4) FLAT_SKEW_LIMIT=$(BOUNDARY_SKEW_PS) \
            FLAT_LIBS_SS="$(call check_libs,SS)" FLAT_LIBS_FF="$(call check_libs,FF)" \
            FLAT_TILE_NETLIST=$(CHECKS)/tile/netlist.v FLAT_TOP_NETLIST=$(CHECKS)/top/netlist.v \
            FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-           FLAT_SDC=constraints/cpart_$(1).sdc FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
+           FLAT_SDC=$(or $(5),constraints/cpart_$(1).sdc) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
            $(call pnr_script,$(CHECK_THREADS),$(3)) > $(4).log 2>&1
 
-# Both modes run, and each mode's report holds its verdict
-$(CHECKS)/flat/timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/cpart_func.sdc \
-                           constraints/cpart_shift.sdc
+# Sign-off times the top in one session per mode and corner, each tile
+# by its Liberty view of that corner, which stands beside the slow one.
+CHECK_TILE_LIB_SS ?= $(CHECK_TILE_LIB)
+CHECK_TILE_LIB_FF ?= $(subst _SS.lib,_FF.lib,$(CHECK_TILE_LIB))
+
+# Mode, corner and the stem of their files. The top alone picks the
+# reference pins of the port budgets as sign-off does and writes its
+# constraints as read, and the engine is timed flat under them.
+flat_session = { FLAT_TILE_LIB=$(CHECK_TILE_LIB_$(2)) FLAT_CONSTRAINTS=$(3).sdc \
+                     $(call flat_run,$(1),$(2),scripts/flat_design.tcl,$(3).top.rpt) \
+                 && $(call flat_run,$(1),$(2),scripts/flat_timing.tcl,$(3).rpt,$(3).sdc); } || status=1; \
+               grep -E '^(PASS|FAIL)' $(3).rpt 2>/dev/null \
+                   || { grep -E '^FAIL' $(3).top.rpt || echo "FAIL  no verdict in $(3).rpt"; status=1; };
+
+# Both modes at both corners, and each flat report holds its verdict
+$(CHECKS)/flat/timing.txt: $(FLAT_INPUTS) $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) scripts/flat_timing.tcl \
+                           constraints/cpart_func.sdc constraints/cpart_shift.sdc
+	test "$(CHECK_TILE_LIB_FF)" != "$(CHECK_TILE_LIB_SS)" || { echo "FAIL  no fast view beside $(CHECK_TILE_LIB)"; exit 1; }
 	mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $(@D)/*.rpt $(@D)/*.sdc
 	status=0; \
-	for mode in func shift; do \
-	    $(call flat_run,$$mode,SS FF,scripts/flat_timing.tcl,$(@D)/$$mode.rpt) || status=1; \
-	    grep -E '^(PASS|FAIL)' $(@D)/$$mode.rpt || { echo "FAIL  no verdict in $(@D)/$$mode.rpt"; status=1; }; \
-	done > $@.new; \
+	{ $(foreach mode,func shift,$(foreach corner,SS FF,$(call flat_session,$(mode),$(corner),$(@D)/$(mode)_$(corner)))) } \
+	    > $@.new; \
 	cat $@.new; test $$status -eq 0
 	mv $@.new $@
 
