@@ -1317,6 +1317,7 @@ module cpart_tb;
     logic [31:0] seed;
     logic [31:0] bad_configs[$];
     logic [31:0] good_configs[$];
+    int          high_settings[14][3];
 
     // reset values
     reg_expect(REG_ID, {16'h4350, 8'(partitions), 8'd8}, "ID");
@@ -1455,21 +1456,13 @@ module cpart_tb;
       end
     end
 
-    // wide fields at large row numbers
-    high_rows(16, 29, 0);
-    high_rows(17, 31, 1);
-    high_rows(16, 30, 2);
-    high_rows(19, 29, 1);
-    high_rows(16, 32, 0);
-    high_rows(8, 28, 1);
-    high_rows(20, 27, 2);
-    high_rows(12, 24, 0);
-    high_rows(32, 16, 0);
-    high_rows(31, 17, 2);
-    high_rows(28, 20, 1);
-    high_rows(32, 0, 0);
-    high_rows(1, 32, 2);
-    high_rows(24, 24, 1);
+    // wide fields at large row numbers: code bits, row bits and placement.
+    // One call in a loop, as the compiled bench copies a task at every call.
+    high_settings = '{'{16, 29, 0}, '{17, 31, 1}, '{16, 30, 2}, '{19, 29, 1}, '{16, 32, 0}, '{8, 28, 1},
+                      '{20, 27, 2}, '{12, 24, 0}, '{32, 16, 0}, '{31, 17, 2}, '{28, 20, 1}, '{32, 0, 0},
+                      '{1, 32, 2}, '{24, 24, 1}};
+    foreach (high_settings[i])
+      high_rows(high_settings[i][0], high_settings[i][1], high_settings[i][2]);
     write_config(16, 16);
     row_window_bits = 16;
     flush_and_drain();
@@ -2315,18 +2308,21 @@ module cpart_tb;
       bench_error("CRC-32C of \"123456789\" differs from 0xE3069283");
 
     power_up();
+
+    // Each test runs as a process of its own, so that the compiled bench
+    // holds one function a test and not a single one for all of them.
     case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "dictionary":   test_dictionary();
-      "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "port_reset":   test_port_reset();
-      "resets":       test_resets();
-      "errors":       test_errors();
-      "long_pages":   test_long_pages();
-      "wide_records": test_wide_records();
-      "flush_lines":  test_flush_lines();
+      "workload":     fork test_workload(); join
+      "backpressure": fork test_backpressure(); join
+      "dictionary":   fork test_dictionary(); join
+      "registers":    fork test_registers(); join
+      "core_reset":   fork test_core_reset(); join
+      "port_reset":   fork test_port_reset(); join
+      "resets":       fork test_resets(); join
+      "errors":       fork test_errors(); join
+      "long_pages":   fork test_long_pages(); join
+      "wide_records": fork test_wide_records(); join
+      "flush_lines":  fork test_flush_lines(); join
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
