@@ -192,28 +192,41 @@ bench-tile:
 # netlist until the layout includes name a placed DEF
 TILE_EARLY_DESIGN ?= $(TILE_SYNTH_DIR)/synth.v
 TOP_EARLY_DESIGN  ?= $(TOP_SYNTH_DIR)/synth.v
+EARLY_JOBS        ?= 4
 
 early: early-tile early-top
 
 early-tile: $(TILE_EARLY_DESIGN)
-	signoff run signoff/cpart_tile.toml --early $(TILE_EARLY_DESIGN) -j 4
+	signoff run signoff/cpart_tile.toml --early $(TILE_EARLY_DESIGN) -j $(EARLY_JOBS)
 
 early-top: $(TOP_EARLY_DESIGN)
-	signoff run signoff/cpart.toml --early $(TOP_EARLY_DESIGN) -j 4
+	signoff run signoff/cpart.toml --early $(TOP_EARLY_DESIGN) -j $(EARLY_JOBS)
 
 # ------------------------------- CI -------------------------------
 
 # Function at both levels, the tile and top flows through placement with
 # their checks, the equivalence of the placed tile and the early sign-off
 # of each level on its placed DEF. The two benches and the layout steps
-# run side by side in three lanes, each lane's steps in order. Every
-# step runs, each log is kept in build/ci/, and the last line counts
-# them. Each step runs with -j1, so that the stock flow takes its
-# stages one after the other.
-CI_LAYOUT_STEPS := kit-check tile-place-checks tile-check tile-whatif equiv-tile-placed \
-                   vt-report top-place-checks top-check early-tile-placed early-top-placed
-CI_STEPS        := bench-top bench-tile $(CI_LAYOUT_STEPS)
+# run side by side in three lanes, each lane's steps in order. Steps
+# joined by + run side by side within their lane. They must share no
+# stamp, because two makes that rewrite one stamp at once can fail each
+# other. Every step runs, each log is kept in build/ci/, and the last
+# line counts them. Each step runs with -j1, so that the stock flow
+# takes its stages one after the other.
+#
+# The tile's views are built ahead of the Vt report, so that the top is
+# synthesized once, with them. Otherwise the top is synthesized as a
+# black box first and synthesized, floorplanned and placed again by a
+# later step, after its placed checks have run.
+CI_LAYOUT_STEPS := tile-place-checks kit-check+early-tile-placed tile-check tile-whatif equiv-tile-placed \
+                   tile-abstract vt-report top-place-checks top-check early-top-placed
+CI_STEPS        := bench-top bench-tile $(subst +, ,$(CI_LAYOUT_STEPS))
 CI_DIR          := $(BUILD)/ci
+
+# Jobs of each bench lane on 15 cores, beside a layout lane that runs
+# mostly on one to four. The top's mutants take the longest.
+CI_TOP_JOBS     ?= 7
+CI_TILE_JOBS    ?= 4
 
 early-tile-placed: $(TILE_SYNTH_DIR)/3_place.def
 	$(MAKE) --no-print-directory early-tile TILE_EARLY_DESIGN=$<
@@ -222,22 +235,25 @@ early-top-placed: $(TOP_SYNTH_DIR)/3_place.def
 	$(MAKE) --no-print-directory early-top TOP_EARLY_DESIGN=$<
 
 define ci_lane
-	@for step in $(1); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) -j1 --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; \
-	    else result=FAIL; fi; \
-	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
-	    echo "CI $$step: $$result"; \
+	@for group in $(1); do \
+	    for step in $${group//+/ }; do \
+	        ( start=$$(date +%s); \
+	          if $(MAKE) -j1 --no-print-directory $$step $(2) > $(CI_DIR)/$$step.log 2>&1; then result=PASS; \
+	          else result=FAIL; fi; \
+	          echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
+	          echo "CI $$step: $$result" ) & \
+	    done; \
+	    wait; \
 	done
 endef
 
 .PHONY: ci ci-lane-bench-top ci-lane-bench-tile ci-lane-layout
 
 ci-lane-bench-top:
-	$(call ci_lane,bench-top)
+	$(call ci_lane,bench-top,BENCH_JOBS=$(CI_TOP_JOBS))
 
 ci-lane-bench-tile:
-	$(call ci_lane,bench-tile)
+	$(call ci_lane,bench-tile,BENCH_JOBS=$(CI_TILE_JOBS))
 
 ci-lane-layout:
 	$(call ci_lane,$(CI_LAYOUT_STEPS))
