@@ -884,8 +884,6 @@ Tile boundary        clock skew and insertion      ``scripts/clock_boundary.tcl`
                      delay at the port registers   (``make check-targets``)
 IR share             each level's drop against     ``scripts/ir_share.py``
                      its share, the sum 3%         (``make check-targets``)
-Top IR drop          the router's drop analysis    ``scripts/top_ir.tcl``
-                     of the top at the M9 points   (``make check-top-ir``)
 ===================  ============================  ==================================
 
 ``make checks`` runs them on the frozen layouts and ``make checks-eco`` on

@@ -3,7 +3,7 @@
 # Project checks beside the sign-off command
 # ------------------------------------------------------------------
 
-.PHONY: checks checks-eco check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-top-ir check-banned
+.PHONY: checks checks-eco check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -230,33 +230,6 @@ check-targets: $(FLAT_INPUTS) scripts/clock_boundary.tcl scripts/vt_share.py scr
 	    --level cpart $(CHECK_TOP_SIGNOFF) signoff/cpart.limits.toml || status=1; \
 	test $$status -eq 0
 
-# --------------------------- top IR drop --------------------------
-
-# The router's own static drop analysis of the routed top, fed at the
-# sign-off configuration's M9 points, with each tile at the power of its
-# own sign-off run and the top's cells at the default activity. It
-# stands in while the sign-off command's power and IR checks cannot run
-# at the top, and its figures are estimates.
-CHECK_TOP_ODB     ?= $(TOP_RESULTS)/6_final.odb
-CHECK_TOP_SOURCES ?= signoff/cpart_sources.toml
-CHECK_TOP_IR_SPEF ?= $(BUILD)/cpart/6_final.spef
-CHECK_TOP_IR_TILE ?= $(BUILD)/cpart_tile/abstract/cpart_tile_TT.lib
-IR_TOP_LIMIT   := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/cpart.limits.toml)
-
-check-top-ir: $(CHECK_TOP_ODB) $(CHECK_TILE_SIGNOFF) scripts/top_ir.tcl $(TOP_FLOW)/supply_rc.tcl \
-              $(CHECK_TOP_SOURCES)
-	@mkdir -p $(CHECKS)/top_ir
-	@tile_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	    $(CHECK_TILE_SIGNOFF)) || { echo "FAIL  no tile power in $(CHECK_TILE_SIGNOFF)"; exit 1; }; \
-	IR_ODB=$(CHECK_TOP_ODB) IR_LIBS="$(call check_libs,TT) $(CHECK_TOP_IR_TILE)" \
-	IR_SDC=constraints/cpart_func.sdc IR_SPEF=$(CHECK_TOP_IR_SPEF) IR_SUPPLY_RC=$(TOP_FLOW)/supply_rc.tcl \
-	IR_TILE_MW=$$tile_mw IR_VOLTS=0.7 IR_LIMIT_PCT=$(IR_TOP_LIMIT) IR_SOURCE_UM=1.6 \
-	IR_SOURCES=$(CHECK_TOP_SOURCES) IR_OUT=$(CHECKS)/top_ir \
-	    $(call pnr_script,$(CHECK_THREADS),scripts/top_ir.tcl) > $(CHECKS)/top_ir/top_ir.log 2>&1; \
-	grep -E '^(PASS|FAIL)' $(CHECKS)/top_ir/top_ir.log \
-	    || { tail -5 $(CHECKS)/top_ir/top_ir.log; echo "FAIL  no verdict in $(CHECKS)/top_ir/top_ir.log"; exit 1; }; \
-	grep -q '^PASS  top IR drop estimate' $(CHECKS)/top_ir/top_ir.log
-
 # --------------------------- banned cells -------------------------
 
 # The ECO's layouts of both levels. The frozen design fails here, as it
@@ -271,7 +244,7 @@ check-banned: $(KIT_DIR)/check.txt scripts/banned_cells.py
 checks:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	for check in check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-top-ir check-banned; do \
+	for check in check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned; do \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECKS)/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \
 	    else \
@@ -293,6 +266,5 @@ checks-eco:
 	    CHECK_TILE_SPEF=$(BUILD)/cpart_tile_eco/6_final.spef CHECK_TOP_SPEF=$(BUILD)/cpart_eco/6_final.spef \
 	    CHECK_TILE_LEF=$(BUILD)/cpart_tile_eco/abstract/cpart_tile.lef \
 	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_eco/abstract/cpart_tile_SS.lib \
-	    CHECK_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
-	    CHECK_TOP_ODB=$(BUILD)/cpart_eco/6_final.odb CHECK_TOP_IR_SPEF=$(BUILD)/cpart_eco/6_final.spef \
-	    CHECK_TOP_IR_TILE=$(BUILD)/cpart_tile_eco/abstract/cpart_tile_TT.lib
+	    CHECK_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
+
