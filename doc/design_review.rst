@@ -142,8 +142,9 @@ records in ``runs/``, not here.
        them only where M7 straps cross, so the drop along M6 between straps
        (about 0.7% at a 40 um pitch) is in neither run.
      - medium
-     - M7 straps at a 20 um pitch over the tiles, the tile's run fed at the
+     - M7 straps at a 10 um pitch over the tiles, the tile's run fed at the
        crossings, and the top counting each tile at its own run's power.
+       A 20 um pitch left 16 mV along M6 in the top's run (Run 017).
      - sign-off ir at both levels with the crossing sources
    * - S1
      - A flush queues a partial line while ``line_ready`` is low, and the

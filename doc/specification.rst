@@ -711,7 +711,7 @@ Level      Grid
 Tile       rails on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M5 straps
            at a 2.7 um pitch over the SRAMs joined to their M4 supply bars,
            the M6 straps as supply pins
-Top        M7 straps at a 20 um pitch for each rail over the tiles, joined to
+Top        M7 straps at a 10 um pitch for each rail over the tiles, joined to
            the tiles' M6, and a mesh on M8 and M9
 =========  ================================================================
 

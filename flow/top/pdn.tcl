@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # The spine and the edge columns carry dense register banks on the thin
 # M1 and M2 rails, which reach M7 directly. Their M7 straps stand every
-# 5 um for each rail, four times as close as over the tiles. At 10 um a
+# 5 um for each rail, twice as close as over the tiles. At 10 um a
 # dense cluster midway between two VSS straps dropped 11 mV along its
 # rails alone.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 2.0 \
@@ -40,12 +40,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------- tile grid -----------------------------
 
-# One M7 strap per rail every 20 um, at the same offset from each tile's
+# One M7 strap per rail every 10 um, at the same offset from each tile's
 # west edge, so that every instance is fed at the same points of its M6
 # supply pins. The tile's own sign-off takes its feed at those points.
+# The top's drop analysis draws each tile's current from the middle of
+# its M6 pins, so a VDD and a VSS strap flank the tile's centre line
+# (72.954 um) 0.8 um to either side. With one strap per rail every 20 um
+# and the middle 9 um from the nearest VDD strap, 16 of the 23 mV drop
+# lay along M6.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells cpart_tile -grid_over_boundary
 
-add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.0 \
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 1.056 -pitch 10.0 -offset 2.154 \
   -starts_with POWER
 
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
