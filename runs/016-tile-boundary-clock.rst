@@ -15,11 +15,10 @@ tile's edge, on the top side and on the tile side, within 45 ps of their
 mean clock arrival at ``SS``. The ECO top of Run 015 missed it by 1.3 ps,
 and the frozen top of Run 013 met it by 0.8 ps. This run rebuilt the
 frozen top with a corrected clock tree and then its kit update ECO, and
-judged both with the check and with partial runs of the sign-off command
-(``--only slack,electrical`` into ``build/signoff/cpart-slack1`` and
-``--only clocks`` into ``build/signoff/cpart-clocks1``). The new top's
-``6_final.def`` has sha256 ``d1998b0b0153`` and the ECO's
-``db6bcf31db85``. The tiles are those of Runs 012 and 014, unchanged.
+judged both with the check and with partial runs of the sign-off command.
+The kept tree gives the top's ``6_final.def`` sha256 ``d96576352686``
+and the ECO's ``b719e7ce8049``. The tiles are those of Runs 012 and 014,
+unchanged.
 
 2 Diagnosis
 ===========

@@ -32,6 +32,9 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 013   Top sign-off and own checks        sign-off          +15.9      0         +8.1       \-             0      36,618 cells
 014   Tile kit update ECO                ECO sign-off      +16.2      0         +9.1       \-             0      31,542 cells, 0 banned
 015   Top kit update ECO                 ECO sign-off      +15.6      0         +5.7       \-             0      36,988 cells, 0 banned
+016   Top clock at the tile boundary     partial sign-off  +13.8      0         +6.0       \-             \-     35,139 cells
+017   Top power grid                     partial sign-off  +16.8      0         +3.3       \-             \-     259.3 mW, VSS 1.76%
+018   Flat timing port references        checks            +41.3      \-        +6.6       \-             \-     0 violations
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
