@@ -107,8 +107,8 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow, 
 [frozen]
 start  = "build/cpart/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "remap*", "rebuffer*", "u_dispatch.head_need_q*"]
-reason = "standard cells that the ECO swapped, resized or added, and the cells that legalization moved to make room for them (synthesis gates _N_, repair cells remap* and rebuffer*, and the head_need_q flop of dispatch that setup repair sized up); the tile instances match no pattern and stay fixed"
+except = ["_*_", "remap*", "rebuffer*"]
+reason = "standard cells that the ECO swapped, resized or added, and the cells that legalization moved to make room for them (synthesis gates _N_ and repair cells remap* and rebuffer*); the tile instances match no pattern and stay fixed"
 
 # ------------------------------ power -----------------------------
 
