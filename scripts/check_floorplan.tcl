@@ -28,7 +28,7 @@ set sram_master       fakeram_256x64
 set tile_master       cpart_tile
 set channel_most      12.0
 set spine_range       {45.0 55.0}
-set feed_pitch        20.0
+set feed_pitch        10.0
 
 switch $level {
   tile {
