@@ -7,59 +7,109 @@
 Thornbill-CPART Integration Notes
 =================================
 
-The engine ``cpart`` is delivered as a hardened block on ASAP7, about
-649 um by 239 um (Run 011). It takes column pages from the
-column reader on its west edge and sends lines of partitioned records to
-the write engine on its east edge. The register port is on the north edge and the scan ports on
-the south edge. The ports and their protocols are given in the
-Thornbill-CPART Interface Description, and the floorplan in section 9 of
-the Thornbill-CPART Engine Specification. The size is an estimate until
-the top's first placement replaces it.
+The engine ``cpart`` is delivered as a hardened block on ASAP7 of
+649.044 um by 238.680 um, which holds eight instances of the hardened tile
+``cpart_tile``. It takes column pages from the column reader on its west
+edge and sends lines of partitioned records to the write engine on its east
+edge. The register port, the clocks and the resets are on the north edge
+and the scan ports on the south edge. The ports and their protocols are
+given in the Thornbill-CPART Interface Description, and the floorplan in
+section 9 of the Thornbill-CPART Engine Specification.
 
-1 Hand-off Views
-================
+The engine is delivered twice, frozen on the installed kit and after the
+kit update ECO, with the same outline and pins. Figures marked Run 019 are
+those of the final layouts of both designs.
 
-The Makefile's default target, ``make`` or ``make views``, lays out both
-levels from the RTL where their inputs have changed and collects the views
-of the engine into ``build/views/``, with a ``SHA256SUMS`` list. The views
-are listed in the following table.
+1 Outline and Layers
+====================
 
-==============  =====================================  ==========================================
-View            Per                                    File under ``build/views/``
-==============  =====================================  ==========================================
-GDS             level, the top with the tile merged    ``cpart/cpart.gds``, ``cpart_tile/cpart_tile.gds``
-LEF             level                                  ``cpart/cpart.lef``, ``cpart_tile/cpart_tile.lef``
-Liberty         level and corner (``SS``, ``TT``,      ``cpart/cpart_SS.lib`` and so on, one file
-                ``FF``)                                a corner
-Netlist         level, routed                          ``cpart/cpart.v``, ``cpart_tile/cpart_tile.v``
-SPEF            level                                  ``cpart/cpart.spef``, ``cpart_tile/cpart_tile.spef``
-SDC             level and mode (``func``, ``shift``)   ``cpart/cpart_func.sdc`` and so on
-Pin order       tile edge                              ``cpart_tile/cpart_tile_pin_order.txt``
-==============  =====================================  ==========================================
+The outline and layers of both levels are given in the following table.
+The die sizes are the ``DIEAREA`` of each level's final DEF,
+``( 0 0 ) ( 649044 238680 )`` for the top and ``( 0 0 ) ( 145908 93960 )``
+for the tile (Run 019).
 
-The same views of the kit update ECO stand under ``build/views/eco/``.
-They are the views to integrate once the chip takes the kit update. The
-ECO keeps the outline, the pins and their order, so its LEFs equal the
-frozen ones, and its SPEFs are extracted with the kit update's rules.
+===================  =====================================  ==============================
+Item                 Top ``cpart``                          Tile ``cpart_tile``
+===================  =====================================  ==============================
+Die                  649.044 um by 238.680 um               145.908 um by 93.960 um
+Area                 0.1549 mm2                             0.01371 mm2
+Signal layers        M1 to M7                               M1 to M6
+Supply layers        M8 and M9 mesh, fed at M9              M6 straps, which are its
+                                                            supply pins
+Instances            ``u_tile0`` to ``u_tile3`` in R0,      four SRAMs on the north edge
+                     ``u_tile4`` to ``u_tile7`` in MX
+===================  =====================================  ==============================
 
-The kit has one set of extraction rules for all corners, so one SPEF a
-level serves every corner. The top's netlist instantiates ``cpart_tile``,
-whose own views stand beside it. The top's SPEF holds the top's nets
-only, and the tile's SPEF is read once for each of the eight instances.
+The north row of tiles stands at y = 144.45 um and the south row at
+y = 0.27 um. The tiles' west edges are at x = 15.12, 171.072, 327.024 and
+482.976 um in both rows, so the channels between them are 10.044 um wide.
 
-The Liberty views are written in one session per corner, from
-constraints without the driving cells, so that the arcs do not count the
-clock driver. Both levels' views are written from the final layout. The
-views of the top take the tile's view of the same corner for the eight
-tiles. Every view that times the SRAM rests on its typical-only model,
-derated by 10%, and is an estimate.
+2 Pins
+======
 
-2 Clocks and Resets
+2.1 Top
+-------
+
+The top has 1,020 signal pins. Their edges, layers and spans are given in
+the following table (Run 019). The span is measured along the edge, from
+the die's south-west corner.
+
+======  ====================  ===============================  =====  ==================  ============================
+Edge    Neighbour             Pins                             Count  Layers              Span
+======  ====================  ===============================  =====  ==================  ============================
+West    column reader         ``col_valid``, ``col_ready``,    324    M4 (192), M6 (132)  y = 96.396 to 144.588 um
+                              ``col_first``, ``col_last``,
+                              ``col_desc[63:0]``,
+                              ``col_data[255:0]``
+East    write engine          ``line_valid``, ``line_ready``,  532    M4 (300), M6 (232)  y = 99.600 to 139.404 um
+                              ``line_tile[2:0]``,
+                              ``line_part[4:0]``,
+                              ``line_bits[9:0]``,
+                              ``line_data[511:0]``
+North   register host,        ``reg_*``, ``reg_rst_n``,        83     M5                  x = 317.484 to 326.508 um
+        clocks and resets     ``clk``, ``reg_clk``, ``rst_n``
+South   scan controller       ``scan_en``, ``scan_in[39:0]``,  81     M5                  x = 1.068 to 646.572 um
+                              ``scan_out[39:0]``
+======  ====================  ===============================  =====  ==================  ============================
+
+The west and east pins lie within the height of the spine, beside the
+column input and line output registers. The north pins stand over the
+channel between ``u_tile1`` and ``u_tile2`` (x = 316.980 to 327.024 um),
+with ``rst_n``, ``clk`` and ``reg_clk`` next to each other at x = 322.764,
+322.860 and 322.956 um. On the south edge, the 16 pins of the chains of
+tiles ``t`` and ``t + 4`` are grouped just west of their tile column, and
+the pins of the top's chains and ``scan_en`` lie beside and between these
+groups.
+
+The order of the pins along each edge follows the placement of the port
+registers and not the bit order of the buses, so the neighbours must take
+it from the pin order file. ``build/views/cpart/cpart_pin_order.txt`` is
+written by ``make views`` from the top's final DEF. It lists every pin by
+edge, west to east or south to north, with its direction, layer and
+position. The ECO's file, ``build/views/eco/cpart/cpart_pin_order.txt``,
+is compared with it when the views are made, and both hold the 1,020 pins
+in the same place and order (Run 019).
+
+2.2 Tile
+--------
+
+All 866 pins of the tile are on its south edge, the edge towards the
+spine, on M5 (Run 019). The page bus inputs, ``page_credit``, the error
+pulses, the reset and the scan pins (336 in all) lie in the west half, from
+x = 4.380 to 68.700 um. The 529 line pins lie in the east half, from
+x = 84.060 to 134.748 um, and ``clk`` is between the two at x = 72.972 um.
+The tile's pin order is listed in
+``build/views/cpart_tile/cpart_tile_pin_order.txt``, and the ECO tile's
+file is equal to it.
+
+3 Clocks and Resets
 ===================
 
-The engine has two clocks and two resets. They are listed in the
-following table. The minimum reset lengths are those of section 5 of the
-Thornbill-CPART Interface Description.
+3.1 Clock and Reset Pins
+------------------------
+
+The engine has two clocks and two resets, which are listed in the
+following table.
 
 =============  ==============  ===========================================
 Port           Clock           Requirement
@@ -67,22 +117,72 @@ Port           Clock           Requirement
 ``clk``        1.1 GHz         core clock, 100 MHz in ``shift``
 ``reg_clk``    250 MHz         asynchronous to ``clk``, 100 MHz in
                                ``shift``
-``rst_n``      ``clk``         synchronous, low for at least 16 edges
-``reg_rst_n``  ``reg_clk``     synchronous, low for at least 8 edges
+``rst_n``      ``clk``         synchronous, active low
+``reg_rst_n``  ``reg_clk``     synchronous, active low
 =============  ==============  ===========================================
 
-The clock pins enter over the channel between ``u_tile1`` and
-``u_tile2`` on the north edge, and the clock root lies at the middle of the
-spine. The port budgets count from the mean clock arrival at the port
-registers, so the chip's clock tree should reach ``clk`` with the latency
-that the engine's Liberty view gives.
+The clock root lies at the middle of the spine, below the clock pins.
 
-Either reset can be applied alone. A core reset stops the column and line
-ports from the first edge at which it is sampled, and a register access
-that arrives meanwhile is performed after the reset. A register port
-reset leaves the column and line traffic running.
+3.2 Clock Arrival at the Port Registers
+---------------------------------------
 
-3 Port Timing
+The port budgets of section 4 count from the mean clock arrival at the
+port registers of each interface. The arrival at those registers, measured
+from the edge at the clock pin, is given in the following table. The
+figures come from the project's check of clock arrival (``make
+check-targets``), which times both levels' netlists together with their
+extracted parasitics, and are the latest arrivals with the 5% late
+derate (Run 019). The ``col_*`` and ``line_*`` registers are clocked by
+``clk`` and the ``reg_*`` registers by ``reg_clk``.
+
+=============  =========  ======  ======  ======  ======  ======  ======  ======
+Port registers                    Frozen (ps)             ECO (ps)
+--------------------------------  ----------------------  ----------------------
+Interface      Registers  Corner  Min     Mean    Max     Min     Mean    Max
+=============  =========  ======  ======  ======  ======  ======  ======  ======
+``col_*``      326        ``SS``  427.3   435.1   438.0   440.5   448.7   451.8
+``line_*``     535        ``SS``  427.5   434.7   439.6   442.3   449.3   453.8
+``reg_*``      112        ``SS``  168.6   169.9   170.8   172.7   174.1   174.8
+``col_*``      326        ``FF``  253.9   263.3   267.4   261.2   270.4   274.7
+``line_*``     535        ``FF``  255.1   268.1   271.7   263.3   276.3   279.6
+``reg_*``      112        ``FF``  93.3    96.6    97.9    95.2    98.7    100.0
+=============  =========  ======  ======  ======  ======  ======  ======  ======
+
+The registers of one interface are clocked within 16.6 ps of each other at
+either corner, against the limit of 45 ps. For its budget to hold as given
+in section 4, a neighbour's registers must be clocked at the mean arrival
+of the interface that it meets. The chip's
+tree must therefore reach ``clk`` earlier than the column reader's
+registers by the ``col_*`` mean, and earlier than the write engine's
+registers by the ``line_*`` mean, and the same holds for ``reg_clk`` and
+the register host. At ``SS`` the ECO's means are later than the frozen
+ones by 13.6 ps (``col_*``), 14.6 ps (``line_*``) and 4.2 ps (``reg_*``),
+because the kit update's wire capacitance slows the top's tree. The
+engine's Liberty views give the tree paths of both clock pins.
+
+3.3 Tile Boundary
+-----------------
+
+The top's tree clocks the top side of each tile boundary in the middle of
+the tile's port-register latencies (Run 016). The top's clock tree
+synthesis reads a clock view of the tile whose tree path is 199.1 ps at
+``SS`` and 116.1 ps at ``FF``, midway between the tile's earliest port
+register at 179.0 ps and its latest at 219.2 ps (``SS``). Every register
+on a path across a tile's edge is then clocked within 35.1 ps of its
+boundary's mean on the frozen design and within 36.8 ps on the ECO, at
+``SS``, against the limit of 45 ps (Run 019). The worst of them lie inside
+the tiles.
+
+3.4 Resets
+----------
+
+Either reset can be applied alone, and both are specified in section 5 of
+the Thornbill-CPART Interface Description. ``rst_n`` must be held low for
+at least 16 edges of ``clk``, and ``reg_rst_n`` for at least 8 edges of
+``reg_clk`` with ``clk`` running. At power-up both resets must be applied
+with both clocks running.
+
+4 Port Timing
 =============
 
 The budgets that the engine assumes of its neighbours in ``func`` are
@@ -108,77 +208,174 @@ its budget is 65% of the period. The write engine's ``line_ready`` is
 used in the same cycle inside the engine and has 472 ps from the pin to
 the output register (909 - 410 - 27).
 
-4 Pin Order
-===========
-
-Pins are placed on the edges given in the following table.
-
-=======  ===========================  ========================================
-Edge     Neighbour                    Pins
-=======  ===========================  ========================================
-West     column reader                ``col_valid``, ``col_ready``,
-                                      ``col_first``, ``col_last``,
-                                      ``col_desc[63:0]``, ``col_data[255:0]``
-East     write engine                 ``line_valid``, ``line_ready``,
-                                      ``line_tile[2:0]``, ``line_part[4:0]``,
-                                      ``line_bits[9:0]``, ``line_data[511:0]``
-North    register host, clocks        ``reg_*``, ``reg_rst_n``, ``clk``,
-                                      ``reg_clk``, ``rst_n``
-South    scan controller              ``scan_en``, ``scan_in[39:0]``,
-                                      ``scan_out[39:0]``
-=======  ===========================  ========================================
-
-The west and east pins are placed within the height of the spine, where
-the port registers stand. The order within each group is set by the
-layout's floorplan script and is read from the floorplan DEF that it
-writes, which gives every pin's layer and position. For the tile that is
-``build/cpart_tile/2_floorplan.def``, and ``make tile-check`` confirms in
-``build/cpart_tile/reports/check_floorplan.txt`` that each bus runs west
-to east. The top's floorplan is not yet written, so the top's pin order
-for the two neighbours is not yet available.
-
 5 Scan
 ======
 
-Every flop is on a scan chain, and the chains invert because ASAP7's scan
-flop has only a QN output. Shift runs at 100 MHz with ``scan_en`` high. The
-chains are mapped to the scan ports as given in the following table.
+Every flop is a scan flop, and shift runs at 100 MHz on both clocks with
+``scan_en`` high. ASAP7's scan flop has only a QN output, so a chain of an
+odd number of flops inverts its data between ``scan_in`` and
+``scan_out``. The chains are given in the following table (Run 019).
 
-================  ================  ==========================
-``scan_in``       ``scan_out``      Chains
-================  ================  ==========================
-``[4t+3:4t]``     ``[4t+3:4t]``     tile ``t``, 0 to 7, ``clk``
-``[38:32]``       ``[38:32]``       top logic, ``clk``
-``[39]``          ``[39]``          register port, ``reg_clk``
-================  ================  ==========================
+=============  ==============  ===================================  =============  ===========
+Chains         Scan bits       Flops a chain                        Clock          Inverting
+=============  ==============  ===================================  =============  ===========
+Tile ``t``,    ``4t`` to       2,234, 2,234, 2,234 and 2,235        ``clk``        bit ``4t+3``
+0 to 7         ``4t+3``
+Top            32 to 38        1,132 each, 1,133 on bit 38          ``clk``        bit 38
+Top register   39              79                                   ``reg_clk``    bit 39
+port
+=============  ==============  ===================================  =============  ===========
 
-Chain lengths come from the layout. The tile's chains are listed in
-``build/cpart_tile/scan_chains.txt``, written when they are stitched after
-the first global placement.
+Each tile holds 8,937 scan flops and the top's own logic 8,004, so the
+engine has 79,500. The order of the flops in each chain is listed in
+``build/cpart_tile/scan_chains.txt`` and ``build/cpart/scan_chains.txt``,
+which the layout writes when it stitches the chains. The ECO keeps the
+chains and their order.
 
 6 Power
 =======
 
-The engine has one supply and one ground. Its grid ends in an M8 and M9
-mesh, and the chip must feed each rail at M9 points on a 50 um pitch,
-which are the sources of the engine's IR analysis. The static IR drop
-limit of 3% per rail is shared out as 1.0% for the tile and 2.0% for the
-top, because their drops add. Each SRAM is taken at 3 mW, and the top's
-power is that of the testbench's sustained workload at 1.1 GHz.
+The engine has one supply (``VDD``) and one ground (``VSS``). The top's
+grid ends in a mesh on M8 and M9, and the chip must feed each rail at the
+M9 points that the top's IR analysis takes as its sources. These points
+lie on a lattice of 50.004 um in both directions and are given in the
+following table. ``VSS`` is offset from ``VDD`` by half a pitch in both
+directions.
 
-7 Kit Update
-============
+=======  ======  ===================  ===================================
+Rail     Points  Lattice              First point
+=======  ======  ===================  ===================================
+``VDD``  65      13 columns, 5 rows   x = 24.994 um, y = 19.438 um
+``VSS``  48      12 columns, 4 rows   x = 49.996 um, y = 44.440 um
+=======  ======  ===================  ===================================
 
-The engine is delivered twice, frozen on the installed kit and after the
-kit update ECO. The ECO removes every banned cell (every xp33 cell, and
-``XOR2xp5`` and ``XNOR2xp5`` in every Vt) and closes timing with the
-raised wire capacitance. It leaves the tile's outline, pins and SRAM
-placement, and the top's floorplan, unchanged, so the ECO views can
-replace the frozen ones without a change to the chip's floorplan or pin
-order.
+The tile's analysis is fed on its M6 straps where the top's M7 straps
+cross them, at 255 ``VDD`` points (15 columns from x = 2.154 um, 17 rows
+from y = 3.057 um) and 255 ``VSS`` points (15 columns from x = 3.754 um,
+17 rows from y = 2.673 um). The columns are 10 um apart and the rows
+5.4 um. A ``VDD`` and a ``VSS`` column flank the tile's centre line at
+x = 72.954 um (Run 017).
 
-The banned list, the cell map and the scaled RC are derived from the
-installed kit when the design is built (Run 003: Kit Update Derivation).
-The ECO itself is described in section 12 of the Thornbill-CPART Engine
-Specification. The ECO tile passes sign-off with the kit update's RC
-(Run 014), and the ECO top's results are in Run 015.
+The static IR drop limit of 3% per rail is shared out as 1.0% (7 mV at
+0.70 V) for the tile and 2.0% (14 mV) for the top, because their drops
+add. Power is taken at ``TT`` in ``func`` with the activity of the
+testbench's sustained workload at 1.1 GHz, and each SRAM at 3 mW (12 mW a
+tile). The top counts each tile at the power of the tile's own run.
+
+The total power and the worst drop of each rail are given in the following
+table, from the sign-off runs of the final layouts (Run 019). Locations
+are in the level's own coordinates.
+
+=====  ======  ========  ======================================  ====================================
+Level  Design  Power     Worst ``VDD`` drop                      Worst ``VSS`` drop
+=====  ======  ========  ======================================  ====================================
+Tile   frozen  30.1 mW   0.31% (2.14 mV) at (20.25, 92.61) um    0.29% (2.03 mV) at (9.44, 71.66) um
+Tile   ECO     30.4 mW   0.31% (2.14 mV) at (20.25, 92.61) um    0.29% (2.03 mV) at (9.44, 71.66) um
+Top    frozen  259.3 mW  1.60% (11.2 mV) at (399.98, 190.71) um  1.76% (12.3 mV) at (88.07, 48.36) um
+Top    ECO     262.1 mW  1.61% (11.3 mV) at (399.98, 190.71) um  1.77% (12.4 mV) at (88.07, 48.36) um
+=====  ======  ========  ======================================  ====================================
+
+The top's power includes its eight tiles. The drops of tile and top add
+to 1.91% on ``VDD`` and 2.05% on ``VSS`` for the frozen design, and to
+1.92% and 2.06% for the ECO, against 3%. The top's worst points are the
+middles of the tiles' M6 supply pins, where its analysis draws each
+tile's current (Run 017).
+
+7 Hand-off Views
+================
+
+The Makefile's default target, ``make`` or ``make views``, lays out both
+levels where their inputs have changed and collects the views of the
+engine into ``build/views/``, with a ``SHA256SUMS`` list. The views are
+listed in the following table.
+
+==============  =====================================  ==================================================
+View            Per                                    File under ``build/views/``
+==============  =====================================  ==================================================
+GDS             level, the top with the tile merged    ``cpart/cpart.gds``, ``cpart_tile/cpart_tile.gds``
+LEF             level                                  ``cpart/cpart.lef``, ``cpart_tile/cpart_tile.lef``
+Liberty         level and corner (``SS``, ``TT``,      ``cpart/cpart_SS.lib`` and so on, one file
+                ``FF``)                                a corner
+Netlist         level, routed                          ``cpart/cpart.v``, ``cpart_tile/cpart_tile.v``
+SPEF            level                                  ``cpart/cpart.spef``, ``cpart_tile/cpart_tile.spef``
+SDC             level and mode (``func``, ``shift``)   ``cpart/cpart_func.sdc``, ``cpart/cpart_shift.sdc``,
+                                                       ``cpart_tile/cpart_tile_func.sdc``,
+                                                       ``cpart_tile/cpart_tile_shift.sdc``
+Pin order       level                                  ``cpart/cpart_pin_order.txt``,
+                                                       ``cpart_tile/cpart_tile_pin_order.txt``
+==============  =====================================  ==================================================
+
+The kit has one set of extraction rules for all corners, so one SPEF a
+level serves every corner. The top's netlist instantiates ``cpart_tile``,
+whose own views stand beside it. The top's SPEF holds the top's nets
+only, and the tile's SPEF is read once for each of the eight instances.
+
+The Liberty views are written from the final layout in one session per
+corner, from constraints without the driving cells, so that the arcs do
+not count the clock driver. The views of the top take the tile's view of
+the same corner for the eight tiles. Every view that times the SRAM rests
+on its typical-only model, derated by 10%, and is an estimate.
+
+The SDCs stand alone. The project's constraints find the reference
+register of each port delay on the built clock tree when they are read,
+whereas each hand-off SDC is written per level and mode from the final
+database, with those references fixed as clock pins of registers and with
+propagated clocks. Late port delays count from the register nearest the
+mean clock arrival at ``SS``, and early ones from that at ``FF``. Each file
+is read back on the routed database at ``SS`` and ``FF``, and it is kept
+only when it reads without a warning and every endpoint has the same slack
+as under the project's constraints, setup at ``SS`` and hold at ``FF``
+(Run 019).
+
+Because a file holds one reference pin for each port delay, hold at
+``SS`` and setup at ``FF`` can differ from the project's constraints. An
+endpoint moves by up to 34.4 ps on the frozen top, 41.6 ps on the ECO
+top, 6.9 ps on the frozen tile and 24.9 ps on the ECO tile, while the
+worst hold slack at ``SS`` stays the same and the worst setup slack at
+``FF`` moves by at most 3.3 ps, far from its limit (Run 019). The top's
+SDC does not carry the SRAM's 10% derate, because the top reads the tile
+by its Liberty view and holds no SRAM itself. A flat timing of the engine
+with the tiles' netlists must add that derate on ``fakeram_256x64``, as the
+tile's SDC does.
+
+8 Kit Update ECO
+================
+
+The views of the kit update ECO stand under ``build/views/eco/``, with the
+same names. They are the views to integrate once the chip takes the kit
+update. The ECO keeps the outline, the pins and their order, the tile's
+SRAM placement and the top's floorplan, so its LEFs and pin order files
+equal the frozen ones and the ECO views can replace the frozen ones
+without a change to the chip's floorplan. Its SPEFs are extracted with the
+kit update's rules, and its Liberty views and SDCs are written from the
+ECO databases.
+
+The ECO removes every banned cell (every xp33 cell, and ``XOR2xp5`` and
+``XNOR2xp5`` in every Vt) and closes timing with the raised wire
+capacitance. The banned list, the cell map and the scaled RC are derived
+from the installed kit when the design is built (Run 003: Kit Update
+Derivation), and the ECO is described in section 12 of the
+Thornbill-CPART Engine Specification. It was first run on the tile in
+Run 014 and on the top in Run 015. The top's ECO was rebuilt in Run 019 on
+the new frozen top of Runs 016 and 017, and the tile's ECO is that of Run 014. What the ECO
+changed is given in the following table.
+
+=================================  ==================  ==================
+Item                               Tile (Run 014)      Top (Run 019)
+=================================  ==================  ==================
+Banned cells in the frozen layout  8,096               11,225
+Swapped in place                   7,647               10,857
+Rebuilt as two cells               449                 368
+Cells resized by repair            1                   22
+Buffers added by repair            951                 11
+Nets routed again                  19,723              23,883
+Banned cells after the ECO         0                   0
+Cells, frozen and ECO              30,142 and 31,542   37,085 and 37,464
+Outline, pins, SRAMs, floorplan    unchanged           unchanged
+=================================  ==================  ==================
+
+The tile's added buffers are all hold buffers. In the top, repair resized
+2 cells for slew and 20 for setup, 16 of them to another threshold
+voltage, and added 11 hold buffers. The ECO's sign-off checks the outline, pins and
+placement against the frozen layout, and the pin order files of both
+designs are compared when the views are made (Run 019).

@@ -1,32 +1,34 @@
 name,figure,value
 cpart,bench_values_per_cycle,7.92
 cpart,bench_wide_values_per_cycle,7.75
-cpart,cell_area_um2,5088.19
+cpart,cell_area_um2,5059.93
 cpart,core_area_um2,154430
 cpart,die_area_um2,154914
 cpart,excepted_endpoints,308
 cpart,exceptions,18
-cpart,hold_slack_ns,0.008082
+cpart,hold_slack_ns,0.003281
 cpart,max_delays_ns,10.909
 cpart,period_ns,0.909
-cpart,setup_slack_ns,0.015854
+cpart,power_mw,259.292
+cpart,setup_slack_ns,0.016833
 cpart,synth_cells,21143
 cpart,timed_endpoints,38536
-cpart,wire_length_um,801896
+cpart,wire_length_um,801956
 cpart_eco,bench_values_per_cycle,7.92
 cpart_eco,bench_wide_values_per_cycle,7.75
-cpart_eco,cell_area_um2,5151.57
+cpart_eco,cell_area_um2,5124.62
 cpart_eco,core_area_um2,154430
 cpart_eco,die_area_um2,154914
 cpart_eco,excepted_endpoints,308
 cpart_eco,exceptions,18
-cpart_eco,hold_slack_ns,0.005742
+cpart_eco,hold_slack_ns,0.007265
 cpart_eco,max_delays_ns,10.909
 cpart_eco,period_ns,0.909
-cpart_eco,setup_slack_ns,0.015559
+cpart_eco,power_mw,262.053
+cpart_eco,setup_slack_ns,0.015137
 cpart_eco,synth_cells,21143
 cpart_eco,timed_endpoints,38536
-cpart_eco,wire_length_um,801791
+cpart_eco,wire_length_um,802430
 cpart_tile,bench_values_per_cycle,7.92
 cpart_tile,bench_wide_values_per_cycle,7.75
 cpart_tile,cell_area_um2,4987.4
