@@ -53,6 +53,12 @@ ran on both designs. The summary gives the commit each run was made at::
 
 The second call ended with exit status 0 after 59 minutes, at 01:57 UTC.
 
+At the release commit ``a7870dc`` (tag ``v1.0``), which changes documents
+and the pending list only, ``make signoff`` was called a third time in
+the same clone. It reused every stage and all four runs, ran the own
+checks of both designs again, all passing, and ended with exit status 0
+after 53 s.
+
 The layouts are those that the committed files rebuild: the final DEFs
 have sha256 ``82f3ba06c68f`` (tile), ``6210382b3347`` (tile ECO),
 ``3e2b33440f3e`` (top) and ``0097212a8b4e`` (top ECO), equal to those of

@@ -22,7 +22,7 @@ tools/README.rst.
 
 The table gives each target of the specification against the figures of
 the clean `make signoff` run of Run 019, made at commits `69290f8` and
-`54f0ff6` and reused unchanged at the release commit. Figures
+`54f0ff6` and reused unchanged at the release commit `a7870dc`. Figures
 are the sign-off command's unless the own check is named. Paths through
 the SRAM rest on its typical-only timing view with a 10% derate, and its
 power is taken at the specification's 3 mW, so those figures are
@@ -62,7 +62,7 @@ which the ECO keeps, and the own checks run on both layouts.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, the one that adds this section.
+Release 1.0 is commit `a7870dc`, tagged `v1.0`.
 Its figures are those of Run 019,
 the clean `make signoff` run recorded in `runs/019-clean-signoff.rst`,
 which lists each stage and run it made and the ones it reused. The
