@@ -22,7 +22,7 @@ sha256 ``d1998b0b0153``, ECO ``db6bcf31db85``).
 ===========
 
 The top's constraints count every port delay from the mean clock
-arrival at the top's own registers, which the sign-off helper finds
+arrival at the top's own registers, which the sign-off command's SDC procedure finds
 after the clock tree and passes to ``set_input_delay`` as a reference
 pin. Flat, the same constraints found the mean over the tiles'
 registers as well and took a tile register as the reference, such as
