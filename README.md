@@ -97,8 +97,10 @@ CI (`make ci`) ran in a clean clone at commit `79ecc13` in
   final DEFs as buffers whose output reaches a scan input through hold
   buffers alone). The chains are stitched by location after the first
   placement, not by the clock tree's leaves, so the tree's spread falls
-  on shift paths with no logic. Routing's repair added 3,720 of the top's
-  hold buffers after the grid over the tiles was made denser (Run 017).
+  on shift paths with no logic. With the denser grid over the tiles the
+  top's hold buffers rose from 4,132 to 6,043 (Runs 016 and 019), 3,720
+  of them added by the repair after global routing. The cause of that
+  rise has not been found.
 - The worst tile boundary register lies within the tile's own clock
   spread of 37 ps above its mean, which the top cannot reduce (Run 016).
 - The top's drop analysis draws each tile's current from the middle of its
