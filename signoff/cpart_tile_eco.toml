@@ -63,7 +63,7 @@ load_ff    = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout swaps every flop for a scan flop and stitches the chains by location"
+reason = "the layout swaps every flop for a scan flop and stitches the chains, first by location and again in clock tree order"
 
 # ----------------------------- frozen -----------------------------
 

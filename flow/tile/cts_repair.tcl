@@ -42,6 +42,10 @@ proc free_clock_net {net} {
 # nearest register on the free clock, fed from the same net. Its clock
 # then arrives with that of the registers around it. Hung straight on a
 # leaf net, the 25 fF pin came about 150 ps late at the slow corner.
+# The buffer stands beside the leaf buffer and drives the long wire to
+# the pin itself. Placed at the pin, its input wire (55 to 80 um) loaded
+# the small buffer that also drives the leaf, whose registers then came
+# 30 ps after the rest of the tile.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match {SDF*} [[$inst getMaster] getName]]} {
@@ -84,7 +88,20 @@ foreach pin $::sram_clock_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$count]
+  # The wire to the pin costs about one level of the tree, so the buffer
+  # takes its clock one level further up, beside the leaf's own driver.
+  set master [$leaf_buffer getMaster]
+  set upper [[$feed getFirstOutput] getInst]
+  if {[llength [$feed getBTerms]] == 0 && ![string match ICG* [[$upper getMaster] getName]]} {
+    set leaf_buffer $upper
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isInputSignal]} {
+        set feed [$iterm getNet]
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$count]
   set net    [odb::dbNet_create $block sram_clknet_$count]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -95,11 +112,22 @@ foreach pin $::sram_clock_pins {
     }
   }
   $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   puts "cts_repair: [[$pin getInst] getName] beside [$leaf_buffer getName] on [$feed getName]"
   incr count
 }
+
+# ------------------------------------------------------------------
+# Scan chains in tree order
+# ------------------------------------------------------------------
+
+# Stitched by location, consecutive flops of a chain sat on different
+# leaves of the tree, and the skew between leaves cost hold buffers on
+# most links. The chains now follow the tree's leaves.
+source [file join $::env(TILE_FLOW_DIR) .. scan stitch_by_leaf.tcl]
+
 global_connect
 detailed_placement
 
@@ -112,12 +140,12 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(TILE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,10 @@
 # Port delays and timing repair after the clock tree
 # ------------------------------------------------------------------
 
+# Scan chains follow the tree's leaves, so that consecutive flops of a
+# chain share a leaf and their links need no hold buffers.
+source [file join $::env(TOP_FLOW_DIR) .. scan stitch_by_leaf.tcl]
+
 # The port budgets count from the mean arrival at the registers, which
 # only the built tree gives, so the constraints are read again here.
 set ::clock_tree_built 1
