@@ -90,6 +90,7 @@ export POST_DETAIL_PLACE_TCL  = $(TILE_FLOW_DIR)/place_report.tcl
 # The SRAM clock pins join the register tree after it is built, and the
 # port budgets are taken again from the tree before repair.
 export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_prepare.tcl
+export TILE_CTS_HOOK          = $(PROJECT_DIR)/tools/tile_cts.tcl
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_FLOW_SDC          = $(PROJECT_DIR)/constraints/cpart_tile_flow.sdc
@@ -102,6 +103,7 @@ export HOLD_SLACK_MARGIN      = 10
 # ---------------------------- routing -----------------------------
 
 export MIN_CLK_ROUTING_LAYER  = M4
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/tools/hold_repair.tcl
 
 # ----------------------------- finish -----------------------------
 

@@ -7,6 +7,9 @@
 # resistance that the platform assumes for clock wires.
 set_wire_rc -clock -layer $::env(TILE_CLOCK_LAYER)
 
+# Router settings of the tree and the repairs
+source $::env(TILE_CTS_HOOK)
+
 # The tree builder would put the SRAMs on a macro tree of their own,
 # clocked well before the registers. Their clock pins are taken off here
 # and joined to the register tree once it is built.

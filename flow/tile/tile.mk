@@ -66,7 +66,7 @@ tile-floorplan: $(TILE_OUT)/2_floorplan.def
 # ---------------------------- placement ---------------------------
 
 TILE_PLACE_INPUTS := $(TILE_OUT)/floorplan.stamp $(TILE_FLOW)/scan_stitch.tcl \
-                     flow/scan/stitch_chains.tcl $(TILE_FLOW)/place_report.tcl
+                     flow/scan/stitch_chains.tcl flow/scan/chain_procs.tcl $(TILE_FLOW)/place_report.tcl
 
 $(TILE_OUT)/place.stamp: FORCE $(TILE_OUT)/floorplan.stamp
 	$(call tile_stamp,$(TILE_PLACE_INPUTS),$(call tile_sections,scan|placement))
@@ -83,6 +83,7 @@ tile-place: $(TILE_OUT)/3_place.def $(TILE_OUT)/3_place.png
 # ---------------------------- clock tree --------------------------
 
 TILE_CTS_INPUTS := $(TILE_OUT)/place.stamp $(TILE_FLOW)/cts_prepare.tcl $(TILE_FLOW)/cts_repair.tcl \
+                   flow/scan/stitch_by_leaf.tcl tools/tile_cts.tcl tools/hold_repair.tcl \
                    $(TILE_SDC) constraints/cpart_tile_flow.sdc tools/layout.mk $(TILE_FLOW)/stage_report.tcl
 
 $(TILE_OUT)/cts.stamp: FORCE $(TILE_OUT)/place.stamp
@@ -104,7 +105,7 @@ tile-cts: $(TILE_OUT)/4_cts.def
 # which the router refuses anyway, and with setup within 5% of the
 # period, which the report marks as ready.
 $(TILE_OUT)/grt.stamp: FORCE $(TILE_OUT)/cts.stamp
-	$(call tile_stamp,$(TILE_OUT)/cts.stamp $(TILE_ROUTE_HOOK),$(call tile_sections,routing))
+	$(call tile_stamp,$(TILE_OUT)/cts.stamp $(TILE_ROUTE_HOOK) tools/hold_repair.tcl,$(call tile_sections,routing))
 
 $(TILE_OUT)/5_1_grt.def: $(TILE_OUT)/grt.stamp $(TILE_OUT)/4_cts.def
 	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*

@@ -81,7 +81,7 @@ top-sources: $(TOP_OUT)/cpart_sources.toml
 # ---------------------------- placement ---------------------------
 
 TOP_PLACE_INPUTS := $(TOP_OUT)/floorplan.stamp $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
-                    flow/scan/stitch_chains.tcl $(TOP_FLOW)/place_report.tcl
+                    flow/scan/stitch_chains.tcl flow/scan/chain_procs.tcl $(TOP_FLOW)/place_report.tcl
 
 $(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.stamp
 	$(call top_stamp,$(TOP_PLACE_INPUTS),$(call top_sections,scan|placement))
@@ -105,8 +105,8 @@ top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/cong
 -include tools/layout.mk
 
 TOP_TILE_CLOCK := $(BUILD)/cpart_tile/clock_view
-TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/layout.mk \
-                  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl \
+TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/hold_repair.tcl tools/layout.mk \
+                  $(TOP_FLOW)/cts_repair.tcl flow/scan/stitch_by_leaf.tcl $(TOP_FLOW)/stage_report.tcl \
                   $(TOP_TILE_CLOCK)/cpart_tile_SS.lib $(TOP_TILE_CLOCK)/cpart_tile_FF.lib
 
 $(TOP_OUT)/cts.stamp: FORCE $(TOP_OUT)/place.stamp $(TOP_TILE_CLOCK)/cpart_tile_SS.lib
@@ -126,7 +126,7 @@ top-cts: $(TOP_OUT)/4_cts.def
 # Global routing with its repair, then detailed routing and filler
 # cells. The flow stops at a global route that leaves overflow, so
 # detailed routing starts only from one without.
-TOP_GRT_INPUTS := $(TOP_OUT)/cts.stamp $(TOP_FLOW)/route_report.tcl
+TOP_GRT_INPUTS := $(TOP_OUT)/cts.stamp $(TOP_FLOW)/route_report.tcl tools/hold_repair.tcl
 
 $(TOP_OUT)/grt.stamp: FORCE $(TOP_OUT)/cts.stamp
 	$(call top_stamp,$(TOP_GRT_INPUTS),$(call top_sections,routing))
