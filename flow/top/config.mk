@@ -73,10 +73,15 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 
-export IO_PLACER_H         = M4 M6
-export IO_PLACER_V         = M5
+# Signal pins stand where release 1.0 has them, from a table written
+# from its final DEF. With every pin placed, the flow skips the first
+# placement that serves its pin placement. The pin placement still runs,
+# as the placement stage drops FOOTPRINT_TCL, so the table is read again
+# before the timed placement.
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pin_places.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_places.tcl
+export TOP_PIN_PLACES      = $(TOP_FLOW_DIR)/pin_places.txt
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7

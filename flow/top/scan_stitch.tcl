@@ -3,7 +3,8 @@
 # Top scan chains stitched after the first placement
 # ------------------------------------------------------------------
 
-# The flow's first placement has just run without pins, which is all
-# the stitching needs. The pins follow the chains' ends when they are
-# placed in the next step.
+# The pins are placed in the floorplan, so the flow skips its own first
+# placement. A plain one here gives the stitching its locations.
+global_placement -density $::env(PLACE_DENSITY)
+
 source [file join $::env(TOP_FLOW_DIR) .. scan stitch_chains.tcl]

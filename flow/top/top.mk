@@ -48,6 +48,7 @@ top_def = DEF_SOURCE=$(TOP_RESULTS)/$(1).odb DEF_TARGET=$(TOP_OUT_REAL)/$(1).def
 
 TOP_FLOORPLAN_INPUTS := $(TOP_OUT)/synth.v $(TOP_SDC) $(DONT_USE) $(TOP_TILE_VIEWS) \
                         $(TOP_FLOW)/barred_cells.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+                        $(TOP_FLOW)/pin_places.tcl $(TOP_FLOW)/pin_places.txt \
                         flow/scan/swap_flops.tcl
 
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_OUT)/synth.v $(TOP_TILE_ABSTRACT)/cpart_tile.lef
@@ -80,7 +81,7 @@ top-sources: $(TOP_OUT)/cpart_sources.toml
 
 # ---------------------------- placement ---------------------------
 
-TOP_PLACE_INPUTS := $(TOP_OUT)/floorplan.stamp $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
+TOP_PLACE_INPUTS := $(TOP_OUT)/floorplan.stamp $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/pin_places.tcl \
                     flow/scan/stitch_chains.tcl flow/scan/chain_procs.tcl $(TOP_FLOW)/place_report.tcl
 
 $(TOP_OUT)/place.stamp: FORCE $(TOP_OUT)/floorplan.stamp
