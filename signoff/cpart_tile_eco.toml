@@ -74,7 +74,7 @@ reason = "the layout swaps every flop for a scan flop and stitches the chains, f
 [frozen]
 start  = "build/cpart_tile/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["*_", "rebuffer*", "remap*"]
+except = ["*_", "rebuffer*"]
 reason = "standard cells that the ECO swapped, resized, added or removed, and the cells that legalization moved to make room for them; the four SRAMs match no pattern and stay fixed"
 
 # ---------------------------- sources -----------------------------
