@@ -280,6 +280,7 @@ ci:
 -include flow/eco/top.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include flow/reports.mk
 
 # ---------------------------- sign-off ----------------------------
 
