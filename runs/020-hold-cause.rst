@@ -81,7 +81,69 @@ and 10 of the 25 functional rows the link meets the +8 ps target
 without its buffers on the routed wires. This run did not check at
 which stage those buffers were placed.
 
-3 Results
+3 Top Hold Buffers After Global Routing
+=======================================
+
+The top's hold buffers rose from 4,132 to 6,043 between the grid of
+Run 016 (commit ``4fe594a``) and the denser grid of Run 017. Both tops
+were built again to global route in folders of their own, with the
+tile of release 1.0, which those commits share, and reproduced their
+counts. The following table gives the buffers per stage and the hold
+misses that the repair after global routing started from, at ``FF``
+against the 8 ps margin.
+
+================================  =============  ==============  ==============  ============
+Grid                              At the tree    Added after     Ends missing    Worst miss
+                                  stage          global route    after global
+                                                                 route
+================================  =============  ==============  ==============  ============
+M7 straps every 20 um, 4fe594a    1,479          2,653           353             -31.4 ps
+M7 straps every 10 um, release    2,323          3,720           701             -30.8 ps
+================================  =============  ==============  ==============  ============
+
+Every end that missed after global routing had met the margin at the
+tree stage. The 714 ends of the new grid under the margin on global-route
+parasitics all had 8.0 ps or more on the placement estimate, which the
+tree stage's repair had padded them to. What moved was the clock, not
+the data: from the placement estimate to the global routes the launch
+clock of those ends came 24.3 ps later on average and the capture
+clock 34.7 ps later (17.8 and 25.8 ps on the old grid), while their data
+paths changed by under 1 ps. The growth lies in the leaf nets, whose
+routes run on M2 and M3, and it differs by module: 44 ps in ``u_merge0``
+and 27 ps in ``u_merge2``. The worst such end on the new grid::
+
+    u_merge1.spare_q[280]/SI   slack: placement 9.6   global route -25.7
+     launch  u_merge1.head_q[486]/CLK    placement 233.8  global route 259.3  (+25.5)
+     capture u_merge1.spare_q[280]/CLK   placement 273.8  global route 307.8  (+34.0)
+
+The grid does not reroute the clock. M7 lost 5.9% of its tracks, but
+signals use 3.4% of it, the clock nets' length changed by 28 um in
+13,280, and their M7 wire fell from 320 to 240 um. The grid acts through
+placement: the global placer, which weighs routing congestion, parts
+from the old run at its 245th iteration, and by the end of placement
+30,881 cells lie elsewhere (by about 1 um, median) and 822 have another
+size. The tree built on that placement started with twice the hold
+misses (2,082 ends against 1,038), and the repair after global routing
+had to give each missing end 1.68 buffers against 1.14. Placements with
+other seeds were not run, so how much of the rise is one draw of the
+placer against another was not measured.
+
+The repair logs of release 1.0 show one more cause. The repair after
+global routing met the margin at every end of the top after 1,415
+buffers and then placed 2,305 more while the worst slack over the
+margin (third column, ps) and the total stood still. The tile's met it
+after 344 buffers and placed 2,269 more. The router pads ends that meet
+the margin narrowly unless told to keep to the ends that miss, which
+the top's ECO already was (``5_1_grt.log`` of each level)::
+
+    top    iteration  buffers  worst   total
+            11        1415     1.129   0.000
+            39        3711     1.129   0.000
+    tile     5         344     2.583   0.000
+            22        1957     4.912   0.000
+            final     2613    10.001   0.000
+
+4 Results
 =========
 
 The hypothesis holds at both levels. The following table gives the
@@ -113,7 +175,7 @@ top's other 4,236 hold buffers, and the tile's other 1,443, lie on
 functional paths, and this run does not break those down beyond the
 sample.
 
-4 Not Checked
+5 Not Checked
 =============
 
 The hold buffers' share of a path is the stretch from the first

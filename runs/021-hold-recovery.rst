@@ -1,0 +1,143 @@
+.. ====================================================================
+.. 021-hold-recovery.rst
+.. Hold buffer recovery in the layout scripts
+.. ====================================================================
+
+=====================================
+Run 021: Hold Buffer Recovery
+=====================================
+
+1 Run
+=====
+
+This run changed the layout scripts of both levels at the causes that
+Run 020 found, and rebuilt the tile, the top and their kit update ECOs
+after each change. The RTL, the constraints, the margins and the ECO
+scripts are those of release 1.0. Each step was judged on the flow's own
+figures at global route or on the final DEF, and hold buffers were
+counted with ``scripts/hold_buffers.py``. The sign-off figures of the
+kept layouts are those of Run 022.
+
+2 Changes Kept
+==============
+
+The following changes were kept, each for the cause given.
+
+- **Scan chains in clock tree order** (``flow/scan/stitch_by_leaf.tcl``,
+  sourced by both levels' clock tree hooks). Once the tree is built, each
+  clock's tree is walked depth first, nearest branch first, and the flops
+  of one leaf net follow each other, nearest first. The walk is cut into
+  the clock's chains at equal lengths, so the chains keep their number,
+  ports and balance. The first stitching by location stays, so that
+  placement sees the chains. In the tile 8,341 of 8,933 links now share
+  a leaf net, at the top 7,654 of 7,996.
+- **SRAM clock buffers beside the tree** (``flow/tile/cts_repair.tcl``).
+  The buffer of each SRAM stood at the SRAM's clock pin, so its input
+  wire of 55 to 80 um hung on the ``BUFx2`` that drives the nearest free
+  leaf (``clkbuf_5_0__f_clk``), and that leaf's five registers, among
+  them the port register ``code_error``, came 30 ps late. The buffer now
+  stands beside that driver, takes its clock one level above it and
+  drives the wire to the pin itself. The wire costs about one level of
+  the tree, so the SRAM clock arrives near the registers': 134.6 ps at
+  ``FF`` against their mean of 112.3 ps (140.1 ps in release 1.0).
+- **Trees evened on the global routes** (``tools/tile_cts.tcl``,
+  ``tools/top_cts.tcl``). The router evens out each tree on the global
+  routes before the repair that follows them, so that the hold repair
+  sees the skew that stays once the leaf wires are routed.
+- **Hold repair of the ends that miss** (``tools/hold_repair.tcl``, in the
+  clock tree and global route stages of both levels). In the top's
+  global route repair the worst hold slack reached +0.06 ps over the
+  margin after 119 buffers, and the next 1,122 buffers went in while the
+  worst and the total stood still::
+
+        7 |       0 |     119 |   0 |    +0.0% |   0.059 |   0.000 | u_col_in.pin_beat_q\[96\]$_DFF_P_/D
+       23 |       1 |    1228 |   0 |    +0.1% |   0.059 |   0.000 | u_col_in.pin_beat_q\[96\]$_DFF_P_/D
+
+  The router pads ends that meet the margin narrowly unless it is told
+  to keep to the ends that miss, as the top's ECO already was. The
+  margins of the flow (10 ps in the tile, 8 ps at the top) are unchanged.
+- **Top pins from release 1.0** (``flow/top/pin_places.tcl``,
+  ``flow/top/pin_places.txt``). The pin placer followed the cells, so the
+  first rebuild moved 922 of the top's 1,022 pins. The signal pins are
+  now read from a table that ``scripts/pin_places.py`` wrote from release
+  1.0's final DEF, and ``scripts/floorplan_diff.py`` finds the die, rows,
+  tracks, pins and tiles equal to release 1.0's.
+
+3 Steps
+=======
+
+The following tables give the hold buffers, those on scan inputs and the
+placed standard cells after each step. Steps marked rejected were taken
+back. The tile's figures are of its final DEF unless global route is
+named.
+
+========================================================  ==========  =========  ======
+Tile step                                                 Hold        On scan    Placed
+========================================================  ==========  =========  ======
+Release 1.0 (Run 019)                                     7,509       6,066      30,142
+Chains in tree order, at global route                     1,862       86         24,489
+SRAM clock buffer beside the leaf buffer                  2,101       83         24,726
+SRAM clock one level up, the driver's ``BUFx2`` copied    1,977       81         24,707
+(rejected: the SRAM clock came at 258.6 ps at ``SS``)
+SRAM clock one level up, the leaf's buffer cell           1,898       84         24,624
+Hold repair on global-route parasitics (rejected)         2,343       79         25,050
+Trees evened, hold repair of the ends that miss           1,184       78         23,917
+========================================================  ==========  =========  ======
+
+========================================================  ==========  =========  ======
+Top step, at global route unless final                    Hold        On scan    Placed
+========================================================  ==========  =========  ======
+Release 1.0 (Run 019), final                              6,043       1,807      37,085
+Chains in tree order                                      3,475       39         33,988
+Hold repair on global-route parasitics (rejected)         3,895       46         34,866
+Tree bound ``-max_skew 10`` (no change)                   3,475       39         33,988
+Trees evened                                              2,994       40         33,527
+Trees evened, hold repair after global route only         3,238       35         33,964
+(rejected)
+Trees evened, hold repair of the ends that miss           1,582       21         32,079
+The same on the tile of 1,184 hold buffers, final         1,550       23         32,562
+Pins from release 1.0's table, final                      1,066       26         31,507
+========================================================  ==========  =========  ======
+
+Repairing hold on global-route parasitics at the clock tree stage was
+the remedy that Run 020 suggested for the top, and it cut the buffers
+added after global routing from 1,719 to 361, but the stage itself then
+placed more than were saved, at both levels. A tighter tree bound changed
+nothing, since the builder keeps 61 ps of its skew in reserve for
+routing, which already exceeds the bound (CTS-0911). Leaving hold to the
+global route stage alone placed 244 more buffers than repairing it at
+both stages.
+
+4 Results
+=========
+
+The kept layouts give the figures below, from the final DEFs of the
+build that Run 022 signed off. Timing is the flow's own, at ``SS`` for
+setup and ``FF`` for hold.
+
+=========================================  ============  ============  ============  ============
+Figure                                     Tile          Top           Tile ECO      Top ECO
+=========================================  ============  ============  ============  ============
+Placed standard cells                      23,917        31,507        25,188        31,897
+Hold buffers                               1,184         1,066         2,008         1,069
+Hold buffers on scan inputs                78            26            125           26
+Port registers' clock at ``SS``            179.9 to      \-            \-            \-
+                                           188.4 ps
+=========================================  ============  ============  ============  ============
+
+The engine holds 8 x 23,917 + 31,507 = 222,843 placed cells frozen
+(278,221 in release 1.0), and 8 x 25,188 + 31,897 = 233,401 after the
+ECO. The ECO scripts are unchanged and pad narrow ends in the tile, so
+the tile's ECO adds 824 hold buffers where the frozen tile's repair
+added none of that kind.
+
+5 Not Done
+==========
+
+The hold of the top's column inputs was not changed. Each input pin's
+delay counts from the arrival at the reference register, which the
+port constraints pick, and that path shares no clock path with the
+capturing register, so the 5% derate of both latencies (about 300 ps at
+``FF``) counts in full. The column registers behind ``u_col_in``'s clock
+gate arrive about 50 ps after the reference, so at the first rebuild
+each of the 330 column bits carried a median of 61 ps of hold buffers.
