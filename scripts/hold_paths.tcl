@@ -412,9 +412,11 @@ proc every_kth {names count} {
 set scan_with_hold [lmap link $links {
     expr {[llength [dict get $link holds]] ? [dict get $link endpoint] : [continue]}
 }]
+# A kind with fewer than 20 endpoints on hold buffers is sampled whole.
 set scan_sample       [every_kth $scan_with_hold $sample_rows]
 set functional_sample [every_kth [dict keys $functional] $sample_rows]
-if {[llength $scan_sample] < 20 || [llength $functional_sample] < 20} {
+if {[llength $scan_sample] < min(20, [llength $scan_with_hold]) ||
+    [llength $functional_sample] < min(20, [dict size $functional])} {
     stop "too few endpoints with hold buffers to sample: [llength $scan_sample] scan, [llength $functional_sample] functional"
 }
 
