@@ -165,7 +165,9 @@ proc chain_head_net {block bit} {
 
 # The input that the last flop drives, ahead of the port's buffers. The
 # scan output buffer of the first stitching may have been merged into
-# the port buffer by then.
+# the port buffer by then, or the port path may share a buffer of the
+# functional logic. The walk stops below the first net with other loads,
+# so that no functional cell is rewired.
 proc chain_tail_pin {block bit} {
   set port [$block findBTerm "scan_out\[$bit\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -183,12 +185,15 @@ proc chain_tail_pin {block bit} {
       break
     }
     set input [lindex $inputs 0]
-    set upstream [[$input getNet] getFirstOutput]
-    if {$upstream ne "NULL" && $upstream ne "" &&
-        [string match SDF* [[[$upstream getInst] getMaster] getName]]} {
+    set upstream_net [$input getNet]
+    set upstream [$upstream_net getFirstOutput]
+    set loads [lmap pin [$upstream_net getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
+    if {$upstream eq "NULL" || $upstream eq "" ||
+        [string match SDF* [[[$upstream getInst] getMaster] getName]] ||
+        [llength $loads] > 1 || [llength [$upstream_net getBTerms]] > 0} {
       return $input
     }
-    set net [$input getNet]
+    set net $upstream_net
   }
   utl::error FLW 936 "no buffer found ahead of scan_out\[$bit\]"
 }
@@ -260,6 +265,33 @@ proc remove_unloaded {net} {
   return $removed
 }
 
+# Driver of every load pin but the scan inputs. The stitching may change
+# only the scan inputs and the pins ahead of the scan outputs.
+proc functional_drivers {block} {
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+    foreach port [$net getBTerms] {
+      append driver " [$port getName]"
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal] && [[$pin getMTerm] getName] ne "SI"} {
+        dict set drivers "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $driver
+      }
+    }
+  }
+  return $drivers
+}
+set drivers_before [functional_drivers $block]
+
 # Ends of every chain, found before any link moves
 set heads [dict create]
 set tails [dict create]
@@ -309,6 +341,29 @@ foreach name [dict keys $old_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     incr removed [remove_unloaded $net]
+  }
+}
+set tail_pins [lmap tail [dict values $tails] {
+  string cat [[$tail getInst] getName] / [[$tail getMTerm] getName]
+}]
+set drivers_after [functional_drivers $block]
+foreach tail [dict values $tails] {
+  foreach pin [[$tail getInst] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set net [$pin getNet]
+      set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$sinks != 1} {
+        utl::error FLW 938 "[[$tail getInst] getName] moved to a new scan end drives $sinks loads"
+      }
+    }
+  }
+}
+dict for {pin driver} $drivers_before {
+  if {$pin in $tail_pins || ![dict exists $drivers_after $pin]} {
+    continue
+  }
+  if {[dict get $drivers_after $pin] ne $driver} {
+    utl::error FLW 937 "the stitching moved $pin from $driver to [dict get $drivers_after $pin]"
   }
 }
 utl::info FLW 935 "scan links on one leaf net $same_leaf, across leaf nets $crossing, $removed old scan buffers removed"
