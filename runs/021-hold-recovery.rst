@@ -30,7 +30,7 @@ The following changes were kept, each for the cause given.
   the clock's chains at equal lengths, so the chains keep their number,
   ports and balance. The first stitching by location stays, so that
   placement sees the chains. In the tile 8,341 of 8,933 links now share
-  a leaf net, at the top 7,654 of 7,996.
+  a leaf net, at the top 7,765 of 7,996.
 - **SRAM clock buffers beside the tree** (``flow/tile/cts_repair.tcl``).
   The buffer of each SRAM stood at the SRAM's clock pin, so its input
   wire of 55 to 80 um hung on the ``BUFx2`` that drives the nearest free
@@ -97,6 +97,7 @@ Trees evened, hold repair after global route only         3,238       35        
 Trees evened, hold repair of the ends that miss           1,582       21         32,079
 The same on the tile of 1,184 hold buffers, final         1,550       23         32,562
 Pins from release 1.0's table, final                      1,066       26         31,507
+Scan output walk kept off functional buffers, final       945         20         31,204
 ========================================================  ==========  =========  ======
 
 Repairing hold on global-route parasitics at the clock tree stage was
@@ -108,6 +109,23 @@ routing, which already exceeds the bound (CTS-0911). Leaving hold to the
 global route stage alone placed 244 more buffers than repairing it at
 both stages.
 
+A first sign-off run of these layouts failed the top's equivalence and
+RTL checks on three registers (``u_line_out.spare_q[199]``,
+``u_merge3.head_q[424]`` and ``u_merge3.spare_q[424]``), and its
+gate-level workload run failed, so its power and IR checks could not
+run. The walk back from a scan output port had passed through
+``rebuffer8216``, a buffer that the placement's repair had shared between
+the port path and functional logic, and rewired its input from
+``u_merge2.head_q[424]`` to the chain's new last flop. The walk now stops
+below the first net with other loads. The stitching also records the
+driver of every load pin but the scan inputs and stops if one moved
+(FLW-0937) or if a cell rewired at a scan end drives more than the port
+path (FLW-0938). With the old walk the top's clock tree stage stopped on
+FLW-0938, and with the new one it passes; the tile's layout is the same
+with both. The rebuilt top then passed the equivalence check of the
+sign-off command on its own, and its ECO passed the frozen, electrical
+and equivalence checks.
+
 4 Results
 =========
 
@@ -118,15 +136,15 @@ setup and ``FF`` for hold.
 =========================================  ============  ============  ============  ============
 Figure                                     Tile          Top           Tile ECO      Top ECO
 =========================================  ============  ============  ============  ============
-Placed standard cells                      23,917        31,507        25,188        31,897
-Hold buffers                               1,184         1,066         2,008         1,069
-Hold buffers on scan inputs                78            26            125           26
+Placed standard cells                      23,917        31,204        25,188        31,613
+Hold buffers                               1,184         945           2,008         968
+Hold buffers on scan inputs                78            20            125           20
 Port registers' clock at ``SS``            179.9 to      \-            \-            \-
                                            188.4 ps
 =========================================  ============  ============  ============  ============
 
-The engine holds 8 x 23,917 + 31,507 = 222,843 placed cells frozen
-(278,221 in release 1.0), and 8 x 25,188 + 31,897 = 233,401 after the
+The engine holds 8 x 23,917 + 31,204 = 222,540 placed cells frozen
+(278,221 in release 1.0), and 8 x 25,188 + 31,613 = 233,117 after the
 ECO. The ECO scripts are unchanged and pad narrow ends in the tile, so
 the tile's ECO adds 824 hold buffers where the frozen tile's repair
 added none of that kind.
