@@ -9,5 +9,8 @@
 # later stage.
 set_signoff_parts -noise_cures 0 -even_trees 1
 
-# Hold repair of this stage and the next
-source [file join [file dirname [info script]] hold_repair.tcl]
+# The top's hold repair keeps laypnr's padding of ends that meet the
+# margin narrowly. Its column inputs lie between setup and hold, and
+# without the padding the kit update's wires took several of them under
+# the hold margin, so that the ECO's hold buffers then missed setup by
+# up to 8 ps there.
