@@ -107,8 +107,8 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow, 
 [frozen]
 start  = "build/cpart/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "remap*", "rebuffer*"]
-reason = "standard cells that the ECO swapped, resized or added, and the cells that legalization moved to make room for them (synthesis gates _N_ and repair cells remap* and rebuffer*); the tile instances match no pattern and stay fixed"
+except = ["_*_", "remap*", "rebuffer*", "u_col_in.skid_count_q*"]
+reason = "standard cells that the ECO swapped, resized or added, and the cells that legalization moved to make room for them (synthesis gates _N_, repair cells remap* and rebuffer*, and one flop of u_col_in that the legalizer shifted by 0.32 um); the tile instances match no pattern and stay fixed"
 
 # ------------------------------ power -----------------------------
 

@@ -132,7 +132,6 @@ export TNS_END_PERCENT        = 100
 # the floorplan (M2 to M7), under the M8 and M9 supply mesh. Global
 # routing repairs timing once more on its own parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_DIR)/tools/hold_repair.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_report.tcl
 
 # --------------------------- finishing ----------------------------

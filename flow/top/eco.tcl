@@ -5,7 +5,16 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# The port delays count from the register nearest the mean clock
+# arrival, which the saved constraints fixed on the tree's estimate.
+# Read again on the routed tree, they take the register that sign-off
+# takes. scan_en stays free, as in the clock tree stage.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Parasitics of the routed wires
 set spef [file join $::env(RESULTS_DIR) 5_4_eco_routed.spef]
@@ -26,6 +35,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
+
+# Hold on the extracted wires. The repair before routing works on
+# estimates and on the reference registers of the tree's estimate, and
+# sign-off read a scan input's port path 1.4 ps short of hold after it. 4 ps are kept in hand, as sign-off's extraction read
+# hold up to 2.2 ps worse than the flow's own (Run 019).
+repair_timing -hold -hold_margin 4 {*}$::env(TOP_ROUTED_HOLD_ARGS)
 detailed_placement
 
 # Nets on new, resized or moved cells lose their wires and are routed

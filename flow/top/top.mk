@@ -106,7 +106,7 @@ top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/cong
 -include tools/layout.mk
 
 TOP_TILE_CLOCK := $(BUILD)/cpart_tile/clock_view
-TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/hold_repair.tcl tools/layout.mk \
+TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/layout.mk \
                   $(TOP_FLOW)/cts_repair.tcl flow/scan/stitch_by_leaf.tcl $(TOP_FLOW)/stage_report.tcl \
                   $(TOP_TILE_CLOCK)/cpart_tile_SS.lib $(TOP_TILE_CLOCK)/cpart_tile_FF.lib
 
@@ -127,7 +127,7 @@ top-cts: $(TOP_OUT)/4_cts.def
 # Global routing with its repair, then detailed routing and filler
 # cells. The flow stops at a global route that leaves overflow, so
 # detailed routing starts only from one without.
-TOP_GRT_INPUTS := $(TOP_OUT)/cts.stamp $(TOP_FLOW)/route_report.tcl tools/hold_repair.tcl
+TOP_GRT_INPUTS := $(TOP_OUT)/cts.stamp $(TOP_FLOW)/route_report.tcl
 
 $(TOP_OUT)/grt.stamp: FORCE $(TOP_OUT)/cts.stamp
 	$(call top_stamp,$(TOP_GRT_INPUTS),$(call top_sections,routing))
@@ -155,11 +155,11 @@ top-route: $(TOP_OUT)/5_3_fillcell.def
 # database with its extracted wires, and only the nets that the repair
 # touched are routed again.
 $(TOP_OUT)/eco.stamp: FORCE $(TOP_OUT)/grt.stamp
-	$(call top_stamp,$(TOP_OUT)/grt.stamp $(TOP_FLOW)/eco.tcl,true)
+	$(call top_stamp,$(TOP_OUT)/grt.stamp $(TOP_FLOW)/eco.tcl,echo '$(TOP_ROUTED_HOLD_ARGS)')
 
 $(TOP_OUT)/5_route.def: $(TOP_OUT)/eco.stamp $(TOP_OUT)/5_3_fillcell.def
 	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(call top_run,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/5_4_eco.odb)
+	$(call top_run,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/5_4_eco.odb,,TOP_ROUTED_HOLD_ARGS='$(TOP_ROUTED_HOLD_ARGS)')
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_route))
