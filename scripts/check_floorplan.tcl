@@ -107,6 +107,25 @@ set cell_area  0.0
 set macro_area 0.0
 set srams {}
 set tiles [dict create]
+# A tie cell whose only load is a scan output port
+proc scan_tie {inst} {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      set net [$pin getNet]
+      set ports [lmap port [$net getBTerms] {$port getName}]
+      if {[llength [$net getITerms]] != 1 || [llength $ports] != 1 ||
+          ![string match scan_out* [lindex $ports 0]]} {
+        return 0
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -357,8 +376,13 @@ if {$level eq "tile"} {
     lappend row_boxes [list [[lindex $boxes 0] xMin] [[lindex $boxes 0] yMin] \
                             [[lindex $boxes end] xMax] [[lindex $boxes end] yMax]]
   }
+  # The floorplan ties a scan output low beside its pin, below the
+  # south tile row, until the chains are stitched and take the tie away.
   set intruders {}
   foreach cell $cells {
+    if {$stage eq "floorplan" && [scan_tie $cell]} {
+      continue
+    }
     set box [$cell getBBox]
     foreach row_box $row_boxes {
       lassign $row_box x0 y0 x1 y1
