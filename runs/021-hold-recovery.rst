@@ -44,9 +44,9 @@ The following changes were kept, each for the cause given.
   ``tools/top_cts.tcl``). The router evens out each tree on the global
   routes before the repair that follows them, so that the hold repair
   sees the skew that stays once the leaf wires are routed.
-- **Hold repair of the ends that miss** (``tools/hold_repair.tcl``, in the
-  clock tree and global route stages of both levels). In the top's
-  global route repair the worst hold slack reached +0.06 ps over the
+- **Hold repair of the ends that miss, in the tile** (``tools/hold_repair.tcl``,
+  in the tile's clock tree and global route stages). In a global route
+  repair of the top the worst hold slack reached +0.06 ps over the
   margin after 119 buffers, and the next 1,122 buffers went in while the
   worst and the total stood still::
 
@@ -54,8 +54,28 @@ The following changes were kept, each for the cause given.
        23 |       1 |    1228 |   0 |    +0.1% |   0.059 |   0.000 | u_col_in.pin_beat_q\[96\]$_DFF_P_/D
 
   The router pads ends that meet the margin narrowly unless it is told
-  to keep to the ends that miss, as the top's ECO already was. The
-  margins of the flow (10 ps in the tile, 8 ps at the top) are unchanged.
+  to keep to the ends that miss. The tile keeps to them; its margin of
+  10 ps is unchanged.
+- **The top keeps the padding** (``tools/top_cts.tcl``). With the option
+  at the top as well, the top's column inputs were left just at the hold
+  margin. They lie between setup and hold, since their port delays count
+  from a reference register with no clock path in common and their
+  registers sit behind ``u_col_in``'s clock gate. The kit update's wires
+  took some of them under the margin, and the unchanged ECO's hold
+  buffers then missed setup at ``SS`` by 8.2 ps (``col_data[241]``). With
+  the option at the clock tree stage only, the ECO missed by 6.3 ps
+  (``col_desc[55]``). Without it, both the frozen and the ECO top meet
+  setup and hold, and the top stays under its target of 3,000 hold
+  buffers.
+- **Hold of the routed top against the routed tree**
+  (``flow/top/eco.tcl``). The port delays count from the register nearest
+  the mean clock arrival, and the saved constraints fixed that register on
+  the tree's estimate, while sign-off picks it on the routed tree. A scan
+  input's port path (``scan_in[38]`` to ``u_merge3.head_q[85]``) was then
+  1.4 ps short of hold at sign-off. The top's repair on its routed wires
+  now reads the constraints again and repairs hold with 4 ps in hand, as
+  sign-off's extraction read hold up to 2.2 ps worse than the flow's own
+  (Run 019), and only at the ends that miss. It placed one buffer.
 - **Top pins from release 1.0** (``flow/top/pin_places.tcl``,
   ``flow/top/pin_places.txt``). The pin placer followed the cells, so the
   first rebuild moved 922 of the top's 1,022 pins. The signal pins are
@@ -98,6 +118,12 @@ Trees evened, hold repair of the ends that miss           1,582       21        
 The same on the tile of 1,184 hold buffers, final         1,550       23         32,562
 Pins from release 1.0's table, final                      1,066       26         31,507
 Scan output walk kept off functional buffers, final       945         20         31,204
+(rejected: the ECO top missed setup by 8.2 ps)
+Hold option at the tree stage only, final (rejected: the  2,884       38         33,143
+ECO top missed setup by 6.3 ps)
+No hold option at the top, final (the frozen top missed   2,889       39         33,460
+hold by 1.4 ps at a scan input port)
+Routed hold repair against the routed tree, final         2,890       40         33,461
 ========================================================  ==========  =========  ======
 
 Repairing hold on global-route parasitics at the clock tree stage was
@@ -123,31 +149,32 @@ driver of every load pin but the scan inputs and stops if one moved
 path (FLW-0938). With the old walk the top's clock tree stage stopped on
 FLW-0938, and with the new one it passes; the tile's layout is the same
 with both. The rebuilt top then passed the equivalence check of the
-sign-off command on its own, and its ECO passed the frozen, electrical
-and equivalence checks.
+sign-off command on its own. Its ECO, though, missed setup, which the
+kept changes above then settled: the frozen top and its ECO passed the
+slack, electrical and equivalence checks of partial runs, and the ECO
+its frozen check once its exceptions named the one flop of ``u_col_in``
+that the ECO's legalizer shifts by 0.32 um.
 
 4 Results
 =========
 
 The kept layouts give the figures below, from the final DEFs of the
-build that Run 022 signed off. Timing is the flow's own, at ``SS`` for
-setup and ``FF`` for hold.
+build that Run 022 signed off.
 
 =========================================  ============  ============  ============  ============
 Figure                                     Tile          Top           Tile ECO      Top ECO
 =========================================  ============  ============  ============  ============
-Placed standard cells                      23,917        31,204        25,188        31,613
-Hold buffers                               1,184         945           2,008         968
-Hold buffers on scan inputs                78            20            125           20
+Placed standard cells                      23,917        33,461        25,188        33,847
+Hold buffers                               1,184         2,890         2,008         2,890
+Hold buffers on scan inputs                78            40            125           40
 Port registers' clock at ``SS``            179.9 to      \-            \-            \-
                                            188.4 ps
 =========================================  ============  ============  ============  ============
 
-The engine holds 8 x 23,917 + 31,204 = 222,540 placed cells frozen
-(278,221 in release 1.0), and 8 x 25,188 + 31,613 = 233,117 after the
-ECO. The ECO scripts are unchanged and pad narrow ends in the tile, so
-the tile's ECO adds 824 hold buffers where the frozen tile's repair
-added none of that kind.
+The engine holds 8 x 23,917 + 33,461 = 224,797 placed cells frozen
+(278,221 in release 1.0), and 8 x 25,188 + 33,847 = 235,351 after the
+ECO. The ECO scripts are unchanged. The tile's ECO pads narrow ends, so it
+adds 824 hold buffers, and the top's ECO adds none.
 
 5 Not Done
 ==========
