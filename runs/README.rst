@@ -36,6 +36,8 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 017   Top power grid                     partial sign-off  +16.8      0         +3.3       \-             \-     259.3 mW, VSS 1.76%
 018   Flat timing port references        checks            +41.3      \-        +6.6       \-             \-     0 violations
 019   Clean make signoff, all four       sign-off          +15.1      0         +3.3       \-             0      37,085 and 37,464 cells
+020   Cause of the hold buffers          reports           \-         \-        \-         \-             \-     6,061 of 6,066 cross leaves
+021   Hold buffer recovery               final layout      +29.2      0         +8.5       \-             \-     23,917 and 33,461 cells
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
@@ -43,7 +45,10 @@ after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
 Runs 010 to 015 and 019 give the sign-off command's figures, from the whole runs
-on the layouts of Runs 007 and 008 and their later passes.
+on the layouts of Runs 007 and 008 and their later passes. Run 020
+measured release 1.0's layouts and changed nothing, and Run 021's slack
+is that of the top's partial sign-off runs (slack, electrical,
+equivalence) on its kept layout.
 Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
 DRC count is the one rule outside the stock classes, all inside the

@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The project's barred cells hold here too, or the repairs take RVT cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Slew, capacitance and fanout. Sign-off read the slew of a few long
 # port nets up to 9% above this extraction, so the repair keeps 15% in
 # hand.
@@ -38,8 +41,9 @@ repair_design -slew_margin 15 -cap_margin 10
 
 # Hold on the extracted wires. The repair before routing works on
 # estimates and on the reference registers of the tree's estimate, and
-# sign-off read a scan input's port path 1.4 ps short of hold after it. 4 ps are kept in hand, as sign-off's extraction read
-# hold up to 2.2 ps worse than the flow's own (Run 019).
+# sign-off read a scan input's port path 1.4 ps short of hold after it.
+# 4 ps are kept in hand, as sign-off's extraction read hold up to 2.2 ps
+# worse than the flow's own (Run 019).
 repair_timing -hold -hold_margin 4 {*}$::env(TOP_ROUTED_HOLD_ARGS)
 detailed_placement
 
