@@ -75,7 +75,9 @@ The following changes were kept, each for the cause given.
   1.4 ps short of hold at sign-off. The top's repair on its routed wires
   now reads the constraints again and repairs hold with 4 ps in hand, as
   sign-off's extraction read hold up to 2.2 ps worse than the flow's own
-  (Run 019), and only at the ends that miss. It placed one buffer.
+  (Run 019), and only at the ends that miss. It placed one buffer. The
+  repair first took an RVT hold cell, which the project bars, until it
+  was given the barred list as the flow's own steps are.
 - **Top pins from release 1.0** (``flow/top/pin_places.tcl``,
   ``flow/top/pin_places.txt``). The pin placer followed the cells, so the
   first rebuild moved 922 of the top's 1,022 pins. The signal pins are
