@@ -17,8 +17,10 @@ given in the Thornbill-CPART Interface Description, and the floorplan in
 section 9 of the Thornbill-CPART Engine Specification.
 
 The engine is delivered twice, frozen on the installed kit and after the
-kit update ECO, with the same outline and pins. Figures marked Run 019 are
-those of the final layouts of both designs.
+kit update ECO, with the same outline and pins. This is release 1.1,
+whose outline, pins, pin order, SRAM placement and top floorplan equal
+those of release 1.0. Figures marked Run 022 are those of the final
+layouts of both designs.
 
 1 Outline and Layers
 ====================
@@ -165,9 +167,9 @@ engine's Liberty views give the tree paths of both clock pins.
 
 The top's tree clocks the top side of each tile boundary in the middle of
 the tile's port-register latencies (Run 016). The top's clock tree
-synthesis reads a clock view of the tile whose tree path is 199.1 ps at
-``SS`` and 116.1 ps at ``FF``, midway between the tile's earliest port
-register at 179.0 ps and its latest at 219.2 ps (``SS``). Every register
+synthesis reads a clock view of the tile whose tree path is 184.2 ps at
+``SS`` and 112.8 ps at ``FF``, midway between the tile's earliest port
+register at 179.9 ps and its latest at 188.4 ps (``SS``, Run 021). Every register
 on a path across a tile's edge is then clocked within 35.1 ps of its
 boundary's mean on the frozen design and within 36.8 ps on the ECO, at
 ``SS``, against the limit of 45 ps (Run 019). The worst of them lie inside
@@ -229,8 +231,11 @@ port
 Each tile holds 8,937 scan flops and the top's own logic 8,004, so the
 engine has 79,500. The order of the flops in each chain is listed in
 ``build/cpart_tile/scan_chains.txt`` and ``build/cpart/scan_chains.txt``,
-which the layout writes when it stitches the chains. The ECO keeps the
-chains and their order.
+which the layout writes when it stitches the chains again after the
+clock tree. Each chain follows the tree's leaves, so that consecutive
+flops mostly share a clock buffer (8,341 of the tile's 8,933 links and
+7,765 of the top's 7,996, Run 022). The ECO keeps the chains and their
+order.
 
 6 Power
 =======
@@ -356,26 +361,27 @@ capacitance. The banned list, the cell map and the scaled RC are derived
 from the installed kit when the design is built (Run 003: Kit Update
 Derivation), and the ECO is described in section 12 of the
 Thornbill-CPART Engine Specification. It was first run on the tile in
-Run 014 and on the top in Run 015. The top's ECO was rebuilt in Run 019 on
-the new frozen top of Runs 016 and 017, and the tile's ECO is that of Run 014. What the ECO
-changed is given in the following table.
+Run 014 and on the top in Run 015, and was made again, unchanged, on
+the frozen layouts of release 1.1 (Run 022). What the ECO changed is
+given in the following table.
 
 =================================  ==================  ==================
-Item                               Tile (Run 014)      Top (Run 019)
+Item                               Tile (Run 022)      Top (Run 022)
 =================================  ==================  ==================
-Banned cells in the frozen layout  8,096               11,225
-Swapped in place                   7,647               10,857
-Rebuilt as two cells               449                 368
-Cells resized by repair            1                   22
-Buffers added by repair            951                 11
-Nets routed again                  19,723              23,883
+Banned cells in the frozen layout  8,084               10,695
+Swapped in place                   7,637               10,309
+Rebuilt as two cells               447                 386
+Cells resized by repair            24                  21
+Buffers added by repair            824                 0
+Nets routed again                  19,454              22,196
 Banned cells after the ECO         0                   0
-Cells, frozen and ECO              30,142 and 31,542   37,085 and 37,464
+Cells, frozen and ECO              23,917 and 25,188   33,461 and 33,847
 Outline, pins, SRAMs, floorplan    unchanged           unchanged
 =================================  ==================  ==================
 
-The tile's added buffers are all hold buffers. In the top, repair resized
-2 cells for slew and 20 for setup, 16 of them to another threshold
-voltage, and added 11 hold buffers. The ECO's sign-off checks the outline, pins and
+The tile's added buffers are all hold buffers, and 10 of its resized
+cells were sized for hold and 14 for setup. In the top, repair resized 3
+cells for slew and 18 for setup, 10 of them to another threshold
+voltage, and added no buffer. The ECO's sign-off checks the outline, pins and
 placement against the frozen layout, and the pin order files of both
-designs are compared when the views are made (Run 019).
+designs are compared when the views are made (Run 022).

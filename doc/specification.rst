@@ -748,7 +748,11 @@ Top register port      ``39``          ``reg_clk``
 =====================  ==============  ==============================
 
 The RTL ties the top's own ``scan_out`` bits to 0 and passes the tiles'
-through. The chains are stitched in the layout.
+through. The chains are stitched in the layout, first by location after
+the first placement and again in the order of the clock tree's leaves
+once the tree is built, so that consecutive flops of a chain share a
+clock buffer and their shift paths need no hold buffers. Each clock's
+chains keep equal lengths.
 
 12 Kit Update ECO
 =================
