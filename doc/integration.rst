@@ -28,7 +28,7 @@ layouts of both designs.
 The outline and layers of both levels are given in the following table.
 The die sizes are the ``DIEAREA`` of each level's final DEF,
 ``( 0 0 ) ( 649044 238680 )`` for the top and ``( 0 0 ) ( 145908 93960 )``
-for the tile (Run 019).
+for the tile (Run 022).
 
 ===================  =====================================  ==============================
 Item                 Top ``cpart``                          Tile ``cpart_tile``
@@ -53,7 +53,7 @@ y = 0.27 um. The tiles' west edges are at x = 15.12, 171.072, 327.024 and
 -------
 
 The top has 1,020 signal pins. Their edges, layers and spans are given in
-the following table (Run 019). The span is measured along the edge, from
+the following table (Run 022). The span is measured along the edge, from
 the die's south-west corner.
 
 ======  ====================  ===============================  =====  ==================  ============================
@@ -90,13 +90,13 @@ written by ``make views`` from the top's final DEF. It lists every pin by
 edge, west to east or south to north, with its direction, layer and
 position. The ECO's file, ``build/views/eco/cpart/cpart_pin_order.txt``,
 is compared with it when the views are made, and both hold the 1,020 pins
-in the same place and order (Run 019).
+in the same place and order (Run 022).
 
 2.2 Tile
 --------
 
 All 866 pins of the tile are on its south edge, the edge towards the
-spine, on M5 (Run 019). The page bus inputs, ``page_credit``, the error
+spine, on M5 (Run 022). The page bus inputs, ``page_credit``, the error
 pulses, the reset and the scan pins (336 in all) lie in the west half, from
 x = 4.380 to 68.700 um. The 529 line pins lie in the east half, from
 x = 84.060 to 134.748 um, and ``clk`` is between the two at x = 72.972 um.
@@ -134,7 +134,7 @@ from the edge at the clock pin, is given in the following table. The
 figures come from the project's check of clock arrival (``make
 check-targets``), which times both levels' netlists together with their
 extracted parasitics, and are the latest arrivals with the 5% late
-derate (Run 019). The ``col_*`` and ``line_*`` registers are clocked by
+derate (Run 022). The ``col_*`` and ``line_*`` registers are clocked by
 ``clk`` and the ``reg_*`` registers by ``reg_clk``.
 
 =============  =========  ======  ======  ======  ======  ======  ======  ======
@@ -142,15 +142,15 @@ Port registers                    Frozen (ps)             ECO (ps)
 --------------------------------  ----------------------  ----------------------
 Interface      Registers  Corner  Min     Mean    Max     Min     Mean    Max
 =============  =========  ======  ======  ======  ======  ======  ======  ======
-``col_*``      326        ``SS``  427.3   435.1   438.0   440.5   448.7   451.8
-``line_*``     535        ``SS``  427.5   434.7   439.6   442.3   449.3   453.8
-``reg_*``      112        ``SS``  168.6   169.9   170.8   172.7   174.1   174.8
-``col_*``      326        ``FF``  253.9   263.3   267.4   261.2   270.4   274.7
-``line_*``     535        ``FF``  255.1   268.1   271.7   263.3   276.3   279.6
-``reg_*``      112        ``FF``  93.3    96.6    97.9    95.2    98.7    100.0
+``col_*``      326        ``SS``  431.1   437.0   439.7   444.5   450.5   453.1
+``line_*``     535        ``SS``  429.6   436.2   440.6   442.6   449.4   453.5
+``reg_*``      112        ``SS``  175.5   177.0   182.8   179.5   181.0   188.3
+``col_*``      326        ``FF``  261.6   268.6   271.4   268.7   275.8   278.5
+``line_*``     535        ``FF``  262.0   275.3   280.9   268.5   282.4   288.0
+``reg_*``      112        ``FF``  93.9    102.1   103.1   96.0    104.1   105.0
 =============  =========  ======  ======  ======  ======  ======  ======  ======
 
-The registers of one interface are clocked within 16.6 ps of each other at
+The registers of one interface are clocked within 19.5 ps of each other at
 either corner, against the limit of 45 ps. For its budget to hold as given
 in section 4, a neighbour's registers must be clocked at the mean arrival
 of the interface that it meets. The chip's
@@ -158,7 +158,7 @@ tree must therefore reach ``clk`` earlier than the column reader's
 registers by the ``col_*`` mean, and earlier than the write engine's
 registers by the ``line_*`` mean, and the same holds for ``reg_clk`` and
 the register host. At ``SS`` the ECO's means are later than the frozen
-ones by 13.6 ps (``col_*``), 14.6 ps (``line_*``) and 4.2 ps (``reg_*``),
+ones by 13.5 ps (``col_*``), 13.2 ps (``line_*``) and 4.0 ps (``reg_*``),
 because the kit update's wire capacitance slows the top's tree. The
 engine's Liberty views give the tree paths of both clock pins.
 
@@ -169,11 +169,10 @@ The top's tree clocks the top side of each tile boundary in the middle of
 the tile's port-register latencies (Run 016). The top's clock tree
 synthesis reads a clock view of the tile whose tree path is 184.2 ps at
 ``SS`` and 112.8 ps at ``FF``, midway between the tile's earliest port
-register at 179.9 ps and its latest at 188.4 ps (``SS``, Run 021). Every register
-on a path across a tile's edge is then clocked within 35.1 ps of its
-boundary's mean on the frozen design and within 36.8 ps on the ECO, at
-``SS``, against the limit of 45 ps (Run 019). The worst of them lie inside
-the tiles.
+register at 179.9 ps and its latest at 188.4 ps (``SS``, Run 021). Every
+register on a path across a tile's edge is then clocked within 17.0 ps
+of its boundary's mean on the frozen design and within 17.5 ps on the
+ECO, at ``SS``, against the limit of 45 ps (Run 022).
 
 3.4 Resets
 ----------
@@ -216,7 +215,7 @@ the output register (909 - 410 - 27).
 Every flop is a scan flop, and shift runs at 100 MHz on both clocks with
 ``scan_en`` high. ASAP7's scan flop has only a QN output, so a chain of an
 odd number of flops inverts its data between ``scan_in`` and
-``scan_out``. The chains are given in the following table (Run 019).
+``scan_out``. The chains are given in the following table (Run 022).
 
 =============  ==============  ===================================  =============  ===========
 Chains         Scan bits       Flops a chain                        Clock          Inverting
@@ -268,21 +267,21 @@ testbench's sustained workload at 1.1 GHz, and each SRAM at 3 mW (12 mW a
 tile). The top counts each tile at the power of the tile's own run.
 
 The total power and the worst drop of each rail are given in the following
-table, from the sign-off runs of the final layouts (Run 019). Locations
+table, from the sign-off runs of the final layouts (Run 022). Locations
 are in the level's own coordinates.
 
 =====  ======  ========  ======================================  ====================================
 Level  Design  Power     Worst ``VDD`` drop                      Worst ``VSS`` drop
 =====  ======  ========  ======================================  ====================================
-Tile   frozen  30.1 mW   0.31% (2.14 mV) at (20.25, 92.61) um    0.29% (2.03 mV) at (9.44, 71.66) um
-Tile   ECO     30.4 mW   0.31% (2.14 mV) at (20.25, 92.61) um    0.29% (2.03 mV) at (9.44, 71.66) um
-Top    frozen  259.3 mW  1.60% (11.2 mV) at (399.98, 190.71) um  1.76% (12.3 mV) at (88.07, 48.36) um
-Top    ECO     262.1 mW  1.61% (11.3 mV) at (399.98, 190.71) um  1.77% (12.4 mV) at (88.07, 48.36) um
+Tile   frozen  30.1 mW   0.30% (2.09 mV) at (136.47, 72.05) um   0.32% (2.26 mV) at (46.44, 38.34) um
+Tile   ECO     30.4 mW   0.30% (2.09 mV) at (136.47, 72.05) um   0.31% (2.17 mV) at (46.44, 38.34) um
+Top    frozen  259.2 mW  1.60% (11.2 mV) at (399.98, 190.71) um  1.76% (12.3 mV) at (88.07, 48.36) um
+Top    ECO     262.2 mW  1.61% (11.3 mV) at (399.98, 190.71) um  1.77% (12.4 mV) at (88.07, 48.36) um
 =====  ======  ========  ======================================  ====================================
 
 The top's power includes its eight tiles. The drops of tile and top add
-to 1.91% on ``VDD`` and 2.05% on ``VSS`` for the frozen design, and to
-1.92% and 2.06% for the ECO, against 3%. The top's worst points are the
+to 1.90% on ``VDD`` and 2.08% on ``VSS`` for the frozen design, and to
+1.91% and 2.08% for the ECO, against 3%. The top's worst points are the
 middles of the tiles' M6 supply pins, where its analysis draws each
 tile's current (Run 017).
 
@@ -330,14 +329,14 @@ mean clock arrival at ``SS``, and early ones from that at ``FF``. Each file
 is read back on the routed database at ``SS`` and ``FF``, and it is kept
 only when it reads without a warning and every endpoint has the same slack
 as under the project's constraints, setup at ``SS`` and hold at ``FF``
-(Run 019).
+(Run 022).
 
 Because a file holds one reference pin for each port delay, hold at
 ``SS`` and setup at ``FF`` can differ from the project's constraints. An
-endpoint moves by up to 34.4 ps on the frozen top, 41.6 ps on the ECO
-top, 6.9 ps on the frozen tile and 24.9 ps on the ECO tile, while the
-worst hold slack at ``SS`` stays the same and the worst setup slack at
-``FF`` moves by at most 3.3 ps, far from its limit (Run 019). The top's
+endpoint moves by up to 38.1 ps on the frozen top, 14.7 ps on the ECO
+top, 20.4 ps on the frozen tile and 11.8 ps on the ECO tile, while the
+worst hold slack at ``SS`` moves by at most 0.6 ps and the worst setup
+slack at ``FF`` by at most 6.2 ps, far from its limit (Run 022). The top's
 SDC does not carry the SRAM's 10% derate, because the top reads the tile
 by its Liberty view and holds no SRAM itself. A flat timing of the engine
 with the tiles' netlists must add that derate on ``fakeram_256x64``, as the

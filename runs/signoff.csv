@@ -1,59 +1,59 @@
 name,figure,value
 cpart,bench_values_per_cycle,7.92
 cpart,bench_wide_values_per_cycle,7.75
-cpart,cell_area_um2,5059.93
+cpart,cell_area_um2,4833.94
 cpart,core_area_um2,154430
 cpart,die_area_um2,154914
 cpart,excepted_endpoints,308
 cpart,exceptions,18
-cpart,hold_slack_ns,0.003281
+cpart,hold_slack_ns,0.008473
 cpart,max_delays_ns,10.909
 cpart,period_ns,0.909
-cpart,power_mw,259.292
-cpart,setup_slack_ns,0.016833
-cpart,synth_cells,21143
+cpart,power_mw,259.199
+cpart,setup_slack_ns,0.029249
+cpart,synth_cells,21106
 cpart,timed_endpoints,38536
-cpart,wire_length_um,801956
+cpart,wire_length_um,808806
 cpart_eco,bench_values_per_cycle,7.92
 cpart_eco,bench_wide_values_per_cycle,7.75
-cpart_eco,cell_area_um2,5124.62
+cpart_eco,cell_area_um2,4924.44
 cpart_eco,core_area_um2,154430
 cpart_eco,die_area_um2,154914
 cpart_eco,excepted_endpoints,308
 cpart_eco,exceptions,18
-cpart_eco,hold_slack_ns,0.007265
+cpart_eco,hold_slack_ns,0.009044
 cpart_eco,max_delays_ns,10.909
 cpart_eco,period_ns,0.909
-cpart_eco,power_mw,262.053
-cpart_eco,setup_slack_ns,0.015137
-cpart_eco,synth_cells,21143
+cpart_eco,power_mw,262.172
+cpart_eco,setup_slack_ns,0.018296
+cpart_eco,synth_cells,21106
 cpart_eco,timed_endpoints,38536
-cpart_eco,wire_length_um,802430
+cpart_eco,wire_length_um,809027
 cpart_tile,bench_values_per_cycle,7.92
 cpart_tile,bench_wide_values_per_cycle,7.75
-cpart_tile,cell_area_um2,4987.4
+cpart_tile,cell_area_um2,4621.67
 cpart_tile,core_area_um2,13040.8
 cpart_tile,die_area_um2,13709.5
 cpart_tile,excepted_endpoints,0
 cpart_tile,exceptions,2
-cpart_tile,hold_slack_ns,0.006482
+cpart_tile,hold_slack_ns,0.005591
 cpart_tile,period_ns,0.909
-cpart_tile,power_mw,30.1433
-cpart_tile,setup_slack_ns,0.034326
+cpart_tile,power_mw,30.1284
+cpart_tile,setup_slack_ns,0.019167
 cpart_tile,synth_cells,19975
 cpart_tile,timed_endpoints,37678
-cpart_tile,wire_length_um,157905
+cpart_tile,wire_length_um,172505
 cpart_tile_eco,bench_values_per_cycle,7.92
 cpart_tile_eco,bench_wide_values_per_cycle,7.75
-cpart_tile_eco,cell_area_um2,5113.44
+cpart_tile_eco,cell_area_um2,4740.99
 cpart_tile_eco,core_area_um2,13040.8
 cpart_tile_eco,die_area_um2,13709.5
 cpart_tile_eco,excepted_endpoints,0
 cpart_tile_eco,exceptions,2
-cpart_tile_eco,hold_slack_ns,0.009128
+cpart_tile_eco,hold_slack_ns,0.010399
 cpart_tile_eco,period_ns,0.909
-cpart_tile_eco,power_mw,30.375
-cpart_tile_eco,setup_slack_ns,0.016222
+cpart_tile_eco,power_mw,30.3777
+cpart_tile_eco,setup_slack_ns,0.00755
 cpart_tile_eco,synth_cells,19975
 cpart_tile_eco,timed_endpoints,37678
-cpart_tile_eco,wire_length_um,159560
+cpart_tile_eco,wire_length_um,173941

@@ -12,17 +12,17 @@ after the kit update ECO.
 
 ![Routed engine, eight tiles around the spine](doc/img/cpart_routed.png)
 
-**The design is signed off.** One clean `make signoff` (Run 019) gave
-SIGNOFF PASS for the tile and the top, frozen and after the kit update
-ECO, and every own check passed on both designs. Nothing stands in
-`signoff/pending`. The tools this needs are listed below and in
-tools/README.rst.
+**The design is signed off as release 1.1.** One clean `make signoff`
+(Run 022) gave SIGNOFF PASS for the tile and the top, frozen and after the
+kit update ECO, and every own check passed on both designs. Release 1.1
+recovers the hold buffers of release 1.0 on the same outline, pins,
+SRAM placement and floorplan. Nothing stands in `signoff/pending`. The
+tools this needs are listed below and in tools/README.rst.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the clean `make signoff` run of Run 019, made at commits `69290f8` and
-`54f0ff6` and reused unchanged at the release commit `a7870dc`. Figures
+the clean `make signoff` run of Run 022, made at commit `53c50b3`. Figures
 are the sign-off command's unless the own check is named. Paths through
 the SRAM rest on its typical-only timing view with a 10% derate, and its
 power is taken at the specification's 3 mW, so those figures are
@@ -30,22 +30,22 @@ estimates.
 
 | Target | Limit | Tile | Top | Tile ECO | Top ECO |
 |---|---|---|---|---|---|
-| Setup at `SS`, `func` | slack >= 0 at 909 ps | +34.3 ps | +16.8 ps | +16.2 ps | +15.1 ps |
-| Setup at `SS`, `shift` | slack >= 0 at 10 ns | +3.67 ns | +4.60 ns | +3.67 ns | +4.60 ns |
-| Hold at `FF`, both modes | slack >= 0 | +6.5 ps | +3.3 ps | +9.1 ps | +7.3 ps |
-| Flat timing across the hierarchy (own check) | slack >= 0 | | setup +31.6 ps, hold +3.4 ps, ports judged | | setup +5.4 ps, hold +7.9 ps, ports judged |
+| Setup at `SS`, `func` | slack >= 0 at 909 ps | +19.2 ps | +29.2 ps | +7.6 ps | +18.3 ps |
+| Setup at `SS`, `shift` | slack >= 0 at 10 ns | +3.66 ns | +4.58 ns | +3.64 ns | +4.58 ns |
+| Hold at `FF`, both modes | slack >= 0 | +5.6 ps | +8.5 ps | +10.4 ps | +9.0 ps |
+| Flat timing across the hierarchy (own check) | slack >= 0 | | setup +30.9 ps, hold +7.7 ps, ports judged | | setup +5.7 ps, hold +9.2 ps, ports judged |
 | Throughput, `workload` run | >= 7.6 values per cycle | 7.92 | 7.92 | 7.92 | 7.92 |
 | Throughput, 48-bit records in rotating partitions | reported | 7.75 | 7.75 | 7.75 | 7.75 |
-| Static IR drop, VDD and VSS | tile <= 1.0%, top <= 2.0% | 0.31%, 0.29% | 1.60%, 1.76% | 0.31%, 0.29% | 1.61%, 1.77% |
-| IR drop of both levels (own check) | <= 3% per rail | | 2.06% | | 2.08% |
-| Power at `TT`, workload | reported | 30.1 mW | 259.3 mW with the tiles | 30.4 mW | 262.1 mW with the tiles |
-| SLVT share of cells (own check) | <= 32% per level | 0.6% | 4.3% | 0.6% | 4.3% |
-| Port-register clock skew | within 45 ps of the mean | 33.9 ps | 11.2 ps | 35.8 ps | 11.6 ps |
-| Tile boundary clock arrival (own check) | within 45 ps of the mean | | 35.1 ps | | 36.8 ps |
-| Clock slew at `TT` | <= 60 ps | 24.2 ps | 35.3 ps | 24.9 ps | 39.2 ps |
+| Static IR drop, VDD and VSS | tile <= 1.0%, top <= 2.0% | 0.30%, 0.32% | 1.60%, 1.76% | 0.30%, 0.31% | 1.61%, 1.77% |
+| IR drop of both levels (own check) | <= 3% per rail | | 2.08% | | 2.08% |
+| Power at `TT`, workload | reported | 30.13 mW | 259.2 mW with the tiles | 30.38 mW | 262.2 mW with the tiles |
+| SLVT share of cells (own check) | <= 32% per level | 0.7% | 8.1% | 0.7% | 8.0% |
+| Port-register clock skew | within 45 ps of the mean | 5.9 ps | 9.9 ps | 6.3 ps | 12.9 ps |
+| Tile boundary clock arrival (own check) | within 45 ps of the mean | | 17.0 ps | | 17.5 ps |
+| Clock slew at `TT` | <= 60 ps | 24.2 ps | 36.9 ps | 25.1 ps | 37.7 ps |
 | Die area (goal) | tile <= 13,710 um2, top <= 154,914 um2 | 13,710 um2 | 154,914 um2 | 13,710 um2 | 154,914 um2 |
-| Cells | tile plan 24,000, top plan 16,000 | 19,975 synthesized, 30,142 placed | 21,143 synthesized, 37,085 placed | 31,542 placed | 37,464 placed |
-| Banned cells of the kit update (own check) | 0 at both levels | | | 0 of 31,542 | 0 of 37,464 |
+| Cells | tile plan 24,000, top plan 16,000 | 19,975 synthesized, 23,917 placed | 21,143 synthesized, 33,461 placed | 25,188 placed | 33,847 placed |
+| Banned cells of the kit update (own check) | 0 at both levels | | | 0 of 25,188 | 0 of 33,847 |
 | Outline, pins, SRAMs, top floorplan | unchanged by the ECO | | | unchanged | unchanged |
 | DRC, LVS | no marker beyond a stock block's | pass | pass | pass | pass |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.5% | 99.7%, 99.7% | 99.6%, 99.5% | 99.7%, 99.7% |
@@ -55,22 +55,54 @@ estimates.
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 The tile's IR figures are its own run's, fed where the top's M7 straps
-cross its M6 pins, and the top's include the eight tiles at 30.14 mW
-each. The ECO columns are timed with the kit update's wire capacitance.
-The ECO's scan chains and reset logic are those of the frozen layouts,
-which the ECO keeps, and the own checks run on both layouts.
+cross its M6 pins, and the top's include the eight tiles at the power of
+the tile's own run. The ECO columns are timed with the kit update's wire
+capacitance. The ECO's scan chains and reset logic are those of the
+frozen layouts, which the ECO keeps, and the own checks run on both
+layouts.
 
-## Release 1.0
+### Release 1.1 targets
 
-Release 1.0 is commit `a7870dc`, tagged `v1.0`.
-Its figures are those of Run 019,
-the clean `make signoff` run recorded in `runs/019-clean-signoff.rst`,
-which lists each stage and run it made and the ones it reused. The
-hand-off views of both designs are built by `make views` into
-`build/views/` (frozen) and `build/views/eco/` (kit update ECO): GDS,
-LEF, Liberty at `SS`, `TT` and `FF`, routed netlist, SPEF, stand-alone
-SDC per mode, and the pin order of each level, with a `SHA256SUMS` list.
-The Thornbill-CPART Integration Notes describe them.
+The release's own targets are given in the following table against
+release 1.0 (Run 019). Hold buffers and placed cells are counted in the
+final DEFs by `scripts/hold_buffers.py`, which gives Run 019's figures
+exactly on release 1.0's DEFs (Run 020). A hold buffer is on a scan input
+when its chain of hold buffers ends on one.
+
+| Figure | Release 1.0 (Run 019) | Target | Release 1.1 (Run 022) | Met |
+|---|---|---|---|---|
+| Hold buffers on scan inputs, per tile | 6,066 | at most 1,500 | 78 | yes |
+| Hold buffers on scan inputs, top | 1,807 | at most 450 | 39 | yes |
+| Hold buffers in all, top | 6,043 | at most 3,000 | 2,890 (2,890 after the ECO) | yes |
+| Hold buffers in all, per tile | 7,509 | | 1,184 (2,008 after the ECO) | |
+| Placed cells of the engine (8 tiles and the top) | 278,221 | at most 240,000 | 224,797 (235,351 after the ECO) | yes |
+| Power at `TT`, workload, tile | 30.143 mW | lower | 30.128 mW, 0.015 mW saved | yes |
+| Power at `TT`, workload, top with the tiles | 259.29 mW | lower | 259.20 mW, 0.09 mW saved | yes |
+| The same after the ECO, tile and top | 30.375 mW, 262.05 mW | | 30.378 mW, 262.17 mW, 0.003 and 0.12 mW more | no |
+| Outline, pins and pin order, SRAM placement, top floorplan | | equal to release 1.0 | equal: pin order files and LEFs of both designs, die, rows, tracks, pins and macros of both DEFs (`scripts/floorplan_diff.py`) | yes |
+
+## Releases
+
+| Release | Commit | Run | What it is |
+|---|---|---|---|
+| 1.1 | `53c50b3` | 022 | hold buffers recovered in the layout scripts, RTL and ECO unchanged |
+| 1.0 | `a7870dc` | 019 | first signed-off release |
+
+Each release is named by its commit; the repository holds no tag.
+Release 1.1's commit is the one at which the clean `make signoff` of
+Run 022 was made from an empty `build/`. The commits after it change
+documents and records only, none of the sign-off's inputs, and a call of
+`make signoff` at the last of them reused all four runs by content.
+Release 1.1's figures are those of Run 022, the clean `make signoff` run
+recorded in `runs/022-release-1-1.rst`, which lists each stage and run it
+made. Release 1.0 is rebuilt unchanged by its own commit: check out
+`a7870dc` into a clone with an empty `build/` and run `make signoff` or
+`make views` there. The hand-off views of both designs are built by
+`make views` into `build/views/` (frozen) and `build/views/eco/` (kit
+update ECO): GDS, LEF, Liberty at `SS`, `TT` and `FF`, routed netlist,
+SPEF, stand-alone SDC per mode, and the pin order of each level, with a
+`SHA256SUMS` list. Release 1.1's LEFs and pin order files equal release
+1.0's. The Thornbill-CPART Integration Notes describe the views.
 
 ## State
 
@@ -79,30 +111,43 @@ every request that can meet another, the design review table, the
 reference model and the testbench, synthesis, floorplans, power grids,
 scan, placement, clock trees, routing and GDS at both levels, the kit
 update ECO of both levels, the whole sign-off of all four configurations,
-the own checks on the frozen and ECO layouts, RTL freeze, and the
-hand-off views with the stand-alone constraints and the pin orders.
+the own checks on the frozen and ECO layouts, RTL freeze, the hand-off
+views with the stand-alone constraints and the pin orders, and the hold
+buffer recovery of release 1.1 (Runs 020 to 022).
 
-Open: nothing against a target. The known weaknesses below are listed for
-the work after the release.
+Open: the ECO designs draw slightly more power than release 1.0's ECO
+designs (0.003 mW per tile, 0.12 mW at the top), since the unchanged ECO
+pads the tile's narrow hold ends again and the rebuilt trees draw a
+little more; no attempt was made to change that, because the ECO is
+kept as it was. The known weaknesses below are listed for the work
+after the release.
 
-CI (`make ci`) ran in a clean clone at commit `79ecc13` in
-12.1 minutes (725 s), 13 steps passed, against an aim of 20 minutes (beside one sign-off run of six threads; the longest lane was the top's bench at 723 s, after the bench was split into one compiled function a test).
+CI (`make ci`) ran in a clean clone at commit `e75f77d` with an empty
+`HOME` in 10.8 minutes (649 s), 13 steps passed, beside the clean
+sign-off run's layout and tile stages; the longest lane was the top's
+bench at 648 s. The commits after it change the routed top's repair,
+which CI does not reach, and documents.
 
 ## Known weaknesses
 
-- Hold buffers are the first area and power to recover after the
-  release. Each tile carries 7,509 of its 30,142 placed cells as hold
-  buffers, 6,066 of them on paths into scan inputs, and the top carries
-  6,043 of 37,085, 1,807 of them on scan inputs (Run 019, counted in the
-  final DEFs as buffers whose output reaches a scan input through hold
-  buffers alone). The chains are stitched by location after the first
-  placement, not by the clock tree's leaves, so the tree's spread falls
-  on shift paths with no logic. With the denser grid over the tiles the
-  top's hold buffers rose from 4,132 to 6,043 (Runs 016 and 019), 3,720
-  of them added by the repair after global routing. The cause of that
-  rise has not been found.
-- The worst tile boundary register lies within the tile's own clock
-  spread of 37 ps above its mean, which the top cannot reduce (Run 016).
+- Hold buffers that remain: each tile carries 1,184 (78 on scan inputs)
+  and the top 2,890 (39 on scan inputs). In the tile most lie before the
+  SRAM inputs, whose typical-only model asks 50 ps of hold. At the top the
+  column inputs need about 60 ps each: their port delays count from a
+  reference register that shares no clock path with the capturing
+  registers, so the 5% derate of both latencies counts in full, and those
+  registers sit behind `u_col_in`'s clock gate. The top keeps the
+  router's padding of narrow hold ends, which holds about 1,900 more
+  buffers than the tile's setting would, because without it the kit
+  update ECO missed setup on those inputs by up to 8 ps (Run 021).
+- The kit update ECO is the one of release 1.0, unchanged, and its tile
+  repair pads narrow hold ends: it adds 824 hold buffers to each tile
+  (Run 022).
+- The power saved is small, since the hold buffers, mostly on shift paths
+  and SRAM inputs, switch little in the workload: the frozen tile draws
+  0.015 mW less than in release 1.0 and the frozen top with its tiles
+  0.09 mW less, while the ECO tile draws 0.003 mW more and the ECO top
+  0.12 mW more (Run 022).
 - The top's drop analysis draws each tile's current from the middle of its
   M6 supply pins, while the tile's own run judges the drop along those
   pins, so part of the tile's drop is counted at both levels (Run 017).
@@ -116,10 +161,19 @@ CI (`make ci`) ran in a clean clone at commit `79ecc13` in
 - Each stand-alone SDC holds one reference pin per port delay, while the
   source constraints take one per corner, so hold at `SS` and setup at
   `FF` can differ from the source constraints. An endpoint moves by up to
-  34.4 ps on the frozen top, 41.6 ps on the ECO top, 6.9 ps on the frozen
-  tile and 24.9 ps on the ECO tile, while the worst hold slack at `SS`
-  stays the same (Run 019). The top's file carries no SRAM derate, as the
-  top reads the tile by its timing view.
+  38.1 ps on the frozen top, 14.7 ps on the ECO top, 20.4 ps on the
+  frozen tile and 11.8 ps on the ECO tile, while the worst hold slack at
+  `SS` moves by at most 0.6 ps and the worst setup slack at `FF` by at
+  most 6.2 ps (views of Run 022's layouts). The top's file carries no
+  SRAM derate, as the top reads the tile by its timing view.
+- Mutants that survive in the clean run (Run 022): in the tile, control mutant 97
+  (`rtl/cpart_unpack.sv:194`, `remaining_q < 16'd3` stuck at 0 in
+  `load_pop`); at the top, mutants 15 (`rtl/cpart_reg_port.sv:89`,
+  `ack_seen` stuck at 1), 22 (`rtl/cpart_pack.sv:248`, a constant bit of
+  the `line_busy` hazard select) and 106 (`rtl/cpart_record.sv:87`,
+  `u_data_gate.enable` stuck at 1), the same at both designs. Each gets a
+  better test with the next change of the testbench, which is locked for
+  release 1.1.
 - The RTL behaves as the Thornbill-CPART Interface Description states, but
   some of it is weak for a host: `PAGE_COUNT` counts a `col_first` inside
   a page; a short dictionary load still sets the full size, so codes of
@@ -184,3 +238,6 @@ command is `make ci`, which `.ci/run` calls.
 | `make tile-eco`, `make top-eco-final` | each level's kit update ECO on its frozen routed database, with `tile-eco-abstract`, `tile-eco-equiv`, `top-eco-abstract` and `top-eco-equiv` |
 | `make checks-eco` | the own checks on the ECO layouts |
 | `make kit-update` | banned cells, cell map and scaled RC of the kit update |
+| `make hold-paths` | the hold paths and scan links of both routed levels by leaf driver and clock gate, in `build/*/reports/hold_paths.txt` |
+| `python3 scripts/hold_buffers.py DEF` | the placed standard cells and the hold buffers of a DEF, and those on scan inputs |
+| `python3 scripts/floorplan_diff.py A.def B.def` | the differences in die, rows, tracks, pins and macros of two DEFs of one level |
