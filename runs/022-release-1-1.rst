@@ -40,6 +40,12 @@ record. The final DEFs have sha256 ``fec47957ded5`` (tile),
 ``97b1a287d2b1`` (tile ECO), ``dd25303397d8`` (top) and ``5429569e5f62``
 (top ECO), equal to those of a separate build in the working tree.
 
+At commit ``3e668d4``, which adds the documents and this record,
+``make signoff`` was called again in the same clone. It reused every
+stage and all four runs by the content of their inputs, made no run,
+ran the own checks of both designs again, all passing, and ended with
+exit status 0 after 63 s.
+
 Three earlier clean runs of this release were stopped. The first, at
 ``33c16c2``, failed the top's equivalence on three registers, which the
 scan output walk of the stitching had rewired (Run 021). The second, at
