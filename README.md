@@ -92,7 +92,7 @@ Each release is named by its commit; the repository holds no tag.
 Release 1.1's commit is the one at which the clean `make signoff` of
 Run 022 was made from an empty `build/`. The commits after it change
 documents and records only, none of the sign-off's inputs, and a call of
-`make signoff` at the last of them reused all four runs by content.
+`make signoff` at `3e668d4` reused all four runs by content.
 Release 1.1's figures are those of Run 022, the clean `make signoff` run
 recorded in `runs/022-release-1-1.rst`, which lists each stage and run it
 made. Release 1.0 is rebuilt unchanged by its own commit: check out
