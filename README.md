@@ -125,8 +125,12 @@ after the release.
 CI (`make ci`) ran in a clean clone at commit `e75f77d` with an empty
 `HOME` in 10.8 minutes (649 s), 13 steps passed, beside the clean
 sign-off run's layout and tile stages; the longest lane was the top's
-bench at 648 s. The commits after it change the routed top's repair,
-which CI does not reach, and documents.
+bench at 648 s. The project's CI run on `cc39094` failed after 75 s with
+`No space left on device` in the tile's placement: the machine's disk
+was full of old build folders. With those removed, CI ran again in a
+clean clone at `cc39094` with an empty `HOME` and passed 13 of 13 steps
+in 10.5 minutes (629 s). A full disk is no fault of the design, but CI
+needs about 2 GB free for its build folder.
 
 ## Known weaknesses
 
