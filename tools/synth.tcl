@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 lassign $argv level out
-set options [dict create threads 8 NUM_PARTITIONS "" tile_lib "" tile_lef ""]
+set options [dict create threads 8 NUM_PARTITIONS "" tile_lib "" tile_lef "" rtl rtl]
 foreach word [lrange $argv 2 end] {
     lassign [split $word =] name value
     if {![dict exists $options $name]} {
@@ -95,8 +95,10 @@ if {$level eq "cpart_tile"} {
     set_keep_hierarchy -all -across
 }
 
-# One module per file, so the folder serves as a library
-read_rtl -top $level -library_dir rtl rtl/$level.sv
+# One module per file, so the folder serves as a library. The functional
+# ECO gives the folder of its patched copy.
+set rtl [dict get $options rtl]
+read_rtl -top $level -library_dir $rtl $rtl/$level.sv
 if {[dict get $options NUM_PARTITIONS] ne ""} {
     read_rtl -parameter NUM_PARTITIONS=[dict get $options NUM_PARTITIONS]
 }
