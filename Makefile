@@ -28,7 +28,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
                 $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
               $(NLDM)/fakeram_256x64.lib
 
-.PHONY: synth synth-tile synth-top synth-tile-trial equiv-tile kit-update kit-check \
+.PHONY: synth synth-tile synth-top synth-tile-trial fix-sources synth-tile-fix synth-top-fix equiv-tile kit-update kit-check \
         vt-report cell-report bench bench-top bench-tile early early-tile early-top ci \
         early-tile-placed early-top-placed signoff \
         equiv-tile-placed FORCE
@@ -97,6 +97,59 @@ $(TOP_SYNTH_DIR)/synth.v: $(TOP_SYNTH_DIR)/synth.stamp
 synth-top: $(TOP_SYNTH_DIR)/synth.v
 
 synth: synth-tile synth-top
+
+# ------------------------ functional ECO --------------------------
+
+# Release 1.2 changes the design by patches in eco/, which are applied to
+# copies of the RTL and the testbench. The frozen sources stay unchanged.
+FIX_SRC      := $(BUILD)/fix
+FIX_RTL      := $(addprefix $(FIX_SRC)/,$(RTL))
+FIX_PATCHES  := eco/rtl.patch eco/tb.patch
+
+$(FIX_SRC)/sources.stamp: FORCE
+	$(call stamp,$(RTL) $(sort $(wildcard tb/*)) $(FIX_PATCHES),)
+
+$(FIX_SRC)/patched: $(FIX_SRC)/sources.stamp
+	rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/tb $@
+	mkdir -p $(FIX_SRC)/rtl $(FIX_SRC)/tb
+	cp $(RTL) $(FIX_SRC)/rtl/
+	cp tb/* $(FIX_SRC)/tb/
+	patch -s -p1 -d $(FIX_SRC) --no-backup-if-mismatch < eco/rtl.patch
+	patch -s -p1 -d $(FIX_SRC) --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+fix-sources: $(FIX_SRC)/patched
+
+# Synthesis of the patched RTL, with the frozen script and constraints.
+# Its netlist is the reference of the ECO and of its equivalence proof.
+TILE_FIX_DIR := $(BUILD)/cpart_tile_fix
+
+$(TILE_FIX_DIR)/synth.stamp: FORCE $(FIX_SRC)/patched
+	$(call stamp,$(FIX_RTL) constraints/cpart_tile_func.sdc $(SYNTH_SCRIPT) $(DONT_USE) tools/tools.mk,$(SYNTH_VERSION))
+
+$(TILE_FIX_DIR)/synth.v: $(TILE_FIX_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/synth_reports $@
+	$(call synth_run,cpart_tile,$(@D),rtl=$(FIX_SRC)/rtl) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(@D)/synth_reports/vt_share.txt
+
+synth-tile-fix: $(TILE_FIX_DIR)/synth.v
+
+# The top reads the tile views of the tile's functional ECO once they exist
+TOP_FIX_DIR       := $(BUILD)/cpart_fix
+TILE_FIX_LIB      ?= $(TILE_FIX_DIR)/abstract/cpart_tile_SS.lib
+TILE_FIX_LEF      ?= $(TILE_FIX_DIR)/abstract/cpart_tile.lef
+TOP_FIX_TILE_VIEWS = $(wildcard $(TILE_FIX_LIB) $(TILE_FIX_LEF))
+
+$(TOP_FIX_DIR)/synth.stamp: FORCE $(FIX_SRC)/patched
+	$(call stamp,$(FIX_RTL) constraints/cpart_func.sdc $(SYNTH_SCRIPT) $(DONT_USE) tools/tools.mk $(TOP_FIX_TILE_VIEWS),$(SYNTH_VERSION) $(TOP_FIX_TILE_VIEWS))
+
+$(TOP_FIX_DIR)/synth.v: $(TOP_FIX_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/synth_reports $@
+	$(call synth_run,cpart,$(@D),tile_lib=$(TILE_FIX_LIB) tile_lef=$(TILE_FIX_LEF) rtl=$(FIX_SRC)/rtl) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(@D)/synth_reports/vt_share.txt
+
+synth-top-fix: $(TOP_FIX_DIR)/synth.v
 
 # -------------------------- equivalence ---------------------------
 
