@@ -3,7 +3,7 @@
 # Project checks beside the sign-off command
 # ------------------------------------------------------------------
 
-.PHONY: checks checks-eco check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
+.PHONY: checks checks-eco checks-fix check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -82,13 +82,23 @@ $(CHECKS)/top/netlist.v: $(CHECKS)/top/layout.stamp scripts/def_to_verilog.tcl
 
 # ---------------------------- scan shift --------------------------
 
-# The chains are shifted as the stitching report orders them: the tile
-# alone, then the top with every tile as its layout netlist, so that
-# all 40 chains run from scan_in to scan_out.
-SCAN_NETLISTS   = --tile-netlist $(CHECKS)/tile/netlist.v --tile-report $(CHECK_TILE_SCAN)
+# The chains are traced through each layout netlist from scan_in to
+# scan_out, so their order, length and polarity are the netlist's, also
+# after an ECO has added flops. The stitching report gives each chain's
+# clock. The tile is shifted alone, then the top with every tile as its
+# layout netlist, so that all 40 chains run from scan_in to scan_out.
+$(CHECKS)/tile/scan_chains.txt: $(CHECKS)/tile/netlist.v $(CHECK_TILE_SCAN) scripts/scan_trace.py
+	$(PYTHON) scripts/scan_trace.py $< --module cpart_tile --clocks $(CHECK_TILE_SCAN) --out $@.new > $@.log
+	mv $@.new $@
+
+$(CHECKS)/top/scan_chains.txt: $(CHECKS)/top/netlist.v $(CHECK_TOP_SCAN) scripts/scan_trace.py
+	$(PYTHON) scripts/scan_trace.py $< --module cpart --clocks $(CHECK_TOP_SCAN) --out $@.new > $@.log
+	mv $@.new $@
+
+SCAN_NETLISTS   = --tile-netlist $(CHECKS)/tile/netlist.v --tile-report $(CHECKS)/tile/scan_chains.txt
 SCAN_TILE_BENCH = --level tile $(SCAN_NETLISTS)
 SCAN_TOP_BENCH  = --level top $(SCAN_NETLISTS) \
-                  --top-netlist $(CHECKS)/top/netlist.v --top-report $(CHECK_TOP_SCAN)
+                  --top-netlist $(CHECKS)/top/netlist.v --top-report $(CHECKS)/top/scan_chains.txt
 
 define scan_run
 	$(PYTHON) scripts/scan_bench.py --out $(@D) $(1)
@@ -98,20 +108,23 @@ define scan_run
 	mv $@.new $@
 endef
 
-$(CHECKS)/scan_tile/scan.log: $(CHECKS)/tile/netlist.v $(CHECK_CELLS) tests/scan_shift_tb.sv \
+$(CHECKS)/scan_tile/scan.log: $(CHECKS)/tile/netlist.v $(CHECKS)/tile/scan_chains.txt $(CHECK_CELLS) tests/scan_shift_tb.sv \
                               scripts/scan_bench.py tb/fakeram_256x64.sv
 	rm -f $@
 	$(call scan_run,$(SCAN_TILE_BENCH),$(CHECKS)/tile/netlist.v)
 
-$(CHECKS)/scan_top/scan.log: $(CHECKS)/tile/netlist.v $(CHECKS)/top/netlist.v $(CHECK_CELLS) \
+$(CHECKS)/scan_top/scan.log: $(CHECKS)/tile/netlist.v $(CHECKS)/top/netlist.v $(CHECKS)/tile/scan_chains.txt \
+                             $(CHECKS)/top/scan_chains.txt $(CHECK_CELLS) \
                              tests/scan_shift_tb.sv scripts/scan_bench.py tb/fakeram_256x64.sv
 	rm -f $@
 	$(call scan_run,$(SCAN_TOP_BENCH),$(CHECKS)/tile/netlist.v $(CHECKS)/top/netlist.v)
 
 check-scan-tile: $(CHECKS)/scan_tile/scan.log
+	@cat $(CHECKS)/tile/scan_chains.txt.log
 	@grep -E '^(chain|SCAN)' $<
 
 check-scan-top: $(CHECKS)/scan_top/scan.log
+	@cat $(CHECKS)/top/scan_chains.txt.log
 	@grep -E '^(chain|SCAN)' $<
 
 # --------------------------- four-state ---------------------------
@@ -119,6 +132,7 @@ check-scan-top: $(CHECKS)/scan_top/scan.log
 # From an unknown start, on the RTL and on both levels' synthesized
 # netlists together
 XPROP_NETLISTS ?= $(TILE_SYNTH_DIR)/synth.v $(TOP_SYNTH_DIR)/synth.v
+XPROP_RTL      ?= $(RTL)
 
 $(CHECKS)/xprop/netlists.stamp: FORCE
 	$(call check_stamp,$(XPROP_NETLISTS),)
@@ -130,10 +144,10 @@ define xprop_run
 	mv $@.new $@
 endef
 
-$(CHECKS)/xprop/rtl.log: $(RTL) $(CHECK_CELLS) tests/xprop_tb.sv tb/fakeram_256x64.sv
+$(CHECKS)/xprop/rtl.log: $(XPROP_RTL) $(CHECK_CELLS) tests/xprop_tb.sv tb/fakeram_256x64.sv
 	mkdir -p $(@D)
 	rm -f $@
-	$(call xprop_run,$(RTL))
+	$(call xprop_run,$(XPROP_RTL))
 
 $(CHECKS)/xprop/netlist.log: $(CHECKS)/xprop/netlists.stamp $(CHECK_CELLS) tests/xprop_tb.sv tb/fakeram_256x64.sv
 	rm -f $@
@@ -268,3 +282,19 @@ checks-eco:
 	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_eco/abstract/cpart_tile_SS.lib \
 	    CHECK_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
 
+
+# The same checks on the functional ECO of release 1.2, on its patched
+# RTL and synthesis, with the kit update's extraction. Its scan chains
+# are traced through the ECO netlists, which add flops to them.
+FIX_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile_fix/report.json
+FIX_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart_fix/report.json
+
+checks-fix: $(FIX_SRC)/patched
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_fix \
+	    CHECK_TILE_DEF=$(BUILD)/cpart_tile_fix/6_final.def CHECK_TOP_DEF=$(BUILD)/cpart_fix/6_final.def \
+	    CHECK_TILE_SPEF=$(BUILD)/cpart_tile_fix/6_final.spef CHECK_TOP_SPEF=$(BUILD)/cpart_fix/6_final.spef \
+	    CHECK_TILE_LEF=$(BUILD)/cpart_tile_fix/abstract/cpart_tile.lef \
+	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_fix/abstract/cpart_tile_SS.lib \
+	    CHECK_TILE_SIGNOFF=$(FIX_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(FIX_TOP_SIGNOFF) \
+	    XPROP_RTL="$(FIX_RTL)" XPROP_NETLISTS="$(TILE_FIX_DIR)/synth.v $(TOP_FIX_DIR)/synth.v" \
+	    CHECK_BANNED="$(BUILD)/cpart_tile_fix/6_final.def $(BUILD)/cpart_fix/6_final.def"
