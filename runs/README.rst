@@ -39,6 +39,7 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 020   Cause of the hold buffers          reports           \-         \-        \-         \-             \-     6,061 of 6,066 cross leaves
 021   Hold buffer recovery               final layout      +29.2      0         +8.5       \-             \-     23,917 and 33,461 cells
 022   Clean make signoff, release 1.1    sign-off          +7.6       0         +5.6       \-             0      224,797 engine cells
+023   Cause of the tile's setup loss     slack reports     +19.2      0         +5.6       \-             \-     input328 sized down
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
@@ -46,8 +47,8 @@ after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
 Runs 010 to 015, 019 and 022 give the sign-off command's figures, from the whole runs
-on the layouts of Runs 007 and 008 and their later passes. Run 020
-measured release 1.0's layouts and changed nothing, and Run 021's slack
+on the layouts of Runs 007 and 008 and their later passes. Runs 020
+and 023 measured released layouts and changed nothing, and Run 021's slack
 is that of the top's partial sign-off runs (slack, electrical,
 equivalence) on its kept layout.
 Run 008's figures are those of its last pass, on the tile
