@@ -29,7 +29,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
               $(NLDM)/fakeram_256x64.lib
 
 .PHONY: synth synth-tile synth-top synth-tile-trial fix-sources synth-tile-fix synth-top-fix equiv-tile kit-update kit-check \
-        vt-report cell-report bench bench-top bench-tile early early-tile early-top ci \
+        vt-report cell-report bench bench-top bench-tile bench-fix bench-fix-top bench-fix-tile early early-tile early-top ci \
         early-tile-placed early-top-placed signoff \
         equiv-tile-placed FORCE
 
@@ -239,6 +239,18 @@ bench-top:
 bench-tile:
 	signoff run signoff/cpart_tile.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-tile
 
+# The bench of the functional ECO, on the patched RTL and testbench. Its
+# mutants run with the whole sign-off.
+BENCH_FIX_CHECKS ?= lock,design,bench
+
+bench-fix: bench-fix-top bench-fix-tile
+
+bench-fix-top: $(FIX_SRC)/patched
+	signoff run signoff/cpart_fix.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-fix-top
+
+bench-fix-tile: $(FIX_SRC)/patched
+	signoff run signoff/cpart_tile_fix.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-fix-tile
+
 # ------------------------- early sign-off -------------------------
 
 # Constraints of each level against its limits, on the synthesized
@@ -273,7 +285,7 @@ early-top: $(TOP_EARLY_DESIGN)
 # later step, after its placed checks have run.
 CI_LAYOUT_STEPS := tile-place-checks kit-check+early-tile-placed tile-check tile-whatif equiv-tile-placed \
                    tile-abstract vt-report top-place-checks top-check early-top-placed
-CI_STEPS        := bench-top bench-tile $(subst +, ,$(CI_LAYOUT_STEPS))
+CI_STEPS        := bench-top bench-fix-top bench-tile bench-fix-tile $(subst +, ,$(CI_LAYOUT_STEPS))
 CI_DIR          := $(BUILD)/ci
 
 # Jobs of each bench lane on 15 cores, beside a layout lane that runs
@@ -303,10 +315,10 @@ endef
 .PHONY: ci ci-lane-bench-top ci-lane-bench-tile ci-lane-layout
 
 ci-lane-bench-top:
-	$(call ci_lane,bench-top,BENCH_JOBS=$(CI_TOP_JOBS))
+	$(call ci_lane,bench-top bench-fix-top,BENCH_JOBS=$(CI_TOP_JOBS))
 
 ci-lane-bench-tile:
-	$(call ci_lane,bench-tile,BENCH_JOBS=$(CI_TILE_JOBS))
+	$(call ci_lane,bench-tile bench-fix-tile,BENCH_JOBS=$(CI_TILE_JOBS))
 
 ci-lane-layout:
 	$(call ci_lane,$(CI_LAYOUT_STEPS))
@@ -337,11 +349,12 @@ ci:
 
 # ---------------------------- sign-off ----------------------------
 
-# Every level from its sources to GDS, the kit update ECO of both levels,
-# the whole sign-off of each and the project's own checks on the frozen
-# and the ECO layouts. The frozen and the ECO chains run side by side,
-# the tile ahead of the top in each, as the top's levels check reads the
-# tile's run. Every run is made, each writes build/signoff/NAME/, and the
+# Every level from its sources to GDS, the kit update ECO and the
+# functional ECO of both levels, the whole sign-off of each and the
+# project's own checks on all three designs. The frozen, kit update and
+# functional ECO chains run side by side, five threads a run, the tile
+# ahead of the top in each, as the top's levels check reads the tile's
+# run. Every run is made, each writes build/signoff/NAME/, and the
 # target fails if any of them failed.
 #
 # A whole run is made again only when the content of what it reads has
@@ -352,10 +365,10 @@ ci:
 # of the last run of the same inputs stands. Each run notes the commit
 # and the time it was made at, and the summary prints them, so that a
 # reused run shows as one.
-SIGNOFF_JOBS    ?= 6
+SIGNOFF_JOBS    ?= 5
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
-SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco
+SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco cpart_tile_fix cpart_fix
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_STAMPS  := $(BUILD)/signoff_inputs
 SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.json signoff/*.limits.toml \
@@ -364,6 +377,11 @@ SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.jso
 # The tile whose run a top's levels check reads
 SIGNOFF_TILE_cpart     := cpart_tile
 SIGNOFF_TILE_cpart_eco := cpart_tile_eco
+SIGNOFF_TILE_cpart_fix := cpart_tile_fix
+
+# The functional ECO's runs read the patched copies, made from the patches
+SIGNOFF_EXTRA_cpart_tile_fix := $(FIX_PATCHES)
+SIGNOFF_EXTRA_cpart_fix      := $(FIX_PATCHES)
 
 # Built files named in a configuration
 signoff_built = $(sort $(shell sed -n 's/.*"\(build\/[^"]*\)".*/\1/p' signoff/$(1).toml))
@@ -372,7 +390,7 @@ define signoff_config
 $(SIGNOFF_STAMPS)/$(1)/inputs.stamp: FORCE $(if $(SIGNOFF_TILE_$(1)),$(SIGNOFF_STAMPS)/$(SIGNOFF_TILE_$(1))/verdict.txt)
 	@mkdir -p $$(@D)
 	@grep '^$(1):' signoff/pending > $$(@D)/pending.rows || true
-	$$(call stamp,signoff/$(1).toml $(SIGNOFF_SOURCES) $$(call signoff_built,$(1)) $$(@D)/pending.rows \
+	$$(call stamp,signoff/$(1).toml $(SIGNOFF_SOURCES) $(SIGNOFF_EXTRA_$(1)) $$(call signoff_built,$(1)) $$(@D)/pending.rows \
 	    $(if $(SIGNOFF_TILE_$(1)),$(SIGNOFF_OUT)/$(SIGNOFF_TILE_$(1))/report.json),$(SIGNOFF_VERSION) -j $(SIGNOFF_JOBS))
 
 $(SIGNOFF_STAMPS)/$(1)/verdict.txt: $(SIGNOFF_STAMPS)/$(1)/inputs.stamp
@@ -394,23 +412,27 @@ endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
 # The runs of each chain, on layouts already built
-.PHONY: signoff-frozen signoff-eco
+.PHONY: signoff-frozen signoff-eco signoff-fix
 signoff-frozen: $(SIGNOFF_STAMPS)/cpart/verdict.txt
 signoff-eco: $(SIGNOFF_STAMPS)/cpart_eco/verdict.txt
+signoff-fix: $(SIGNOFF_STAMPS)/cpart_fix/verdict.txt
 
-# Layouts first, in one chain, so that the two chains never build the
-# same stage at once; then the runs of both chains side by side.
+# Layouts first, in one chain, so that no two chains build the same
+# stage at once; then the runs of the three chains side by side.
 signoff:
 	$(MAKE) --no-print-directory synth-tile tile-final tile-abstract
 	$(MAKE) --no-print-directory synth-top top-final top-sources
 	$(MAKE) --no-print-directory kit-update tile-eco tile-eco-abstract tile-eco-equiv
 	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
+	$(MAKE) --no-print-directory fix-sources synth-tile-fix tile-fix tile-fix-abstract tile-fix-equiv
+	$(MAKE) --no-print-directory synth-top-fix top-fix-final top-fix-abstract top-fix-equiv
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff-frozen signoff-eco signoff-fix || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config:"; cat $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || echo "no verdict"; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory checks-fix || status=1; \
 	test $$status -eq 0

@@ -38,7 +38,7 @@ top-abstract: $(TOP_ABSTRACT)/cpart.lef
 # layouts only and never start a layout stage, so their targets can run
 # beside the layout. A missing input fails.
 HANDOFF         ?= $(BUILD)/handoff
-HANDOFF_DESIGNS ?= frozen eco
+HANDOFF_DESIGNS ?= frozen eco fix
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES   := func shift
 
@@ -51,6 +51,10 @@ handoff_tile_frozen               := $(TILE_ABSTRACT)
 handoff_tile_eco                  := $(TILE_ECO_ABSTRACT)
 handoff_top_def_frozen            := $(TOP_OUT)/6_final.def
 handoff_top_def_eco               := $(TOP_ECO_OUT)/6_final.def
+handoff_results_fix_cpart_tile    := $(BUILD)/cpart_tile_fix
+handoff_results_fix_cpart         := $(BUILD)/cpart_fix
+handoff_tile_fix                  := $(BUILD)/cpart_tile_fix/abstract
+handoff_top_def_fix               := $(BUILD)/cpart_fix/6_final.def
 
 # Liberty of one corner: corner, flavours
 handoff_cells = $(foreach vt,$(2), \
@@ -107,7 +111,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
+$(foreach design,frozen eco fix,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
     $(eval $(call handoff_sdc_rule,$(design),$(level),$(mode))))))
 
 HANDOFF_SDCS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,cpart_tile cpart, \
@@ -126,21 +130,25 @@ $(HANDOFF)/$(1)/cpart/cpart_pin_order.txt: $(HANDOFF)/$(1)/cpart/pin_order.stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco,$(eval $(call handoff_pin_rule,$(design))))
+$(foreach design,frozen eco fix,$(eval $(call handoff_pin_rule,$(design))))
 
-# The ECO keeps every pin of both levels in place, so its pin orders
-# must equal the frozen ones. The comparison runs every time.
-HANDOFF_PIN_ORDERS := $(HANDOFF)/frozen/cpart/cpart_pin_order.txt $(HANDOFF)/eco/cpart/cpart_pin_order.txt
+# Both ECOs keep every pin of both levels in place, so their pin orders
+# must equal the frozen ones. The comparison runs every time, on the
+# designs named.
+HANDOFF_PIN_ORDERS = $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF)/$(design)/cpart/cpart_pin_order.txt)
+
+# Level, design, frozen file, design's file
+handoff_pin_compare = for file in $(3) $(4); do test -s $$file || { echo "FAIL  $$file is missing"; status=1; }; done; \
+                      $(PYTHON) scripts/def_pin_order.py compare --label "$(1) pin order, frozen and $(2)" \
+                          $(3) $(4) || status=1;
 
 handoff-pin-order: $(HANDOFF_PIN_ORDERS)
 	@status=0; \
-	for file in $(TILE_ABSTRACT)/cpart_tile_pin_order.txt $(TILE_ECO_ABSTRACT)/cpart_tile_pin_order.txt; do \
-	    test -s $$file || { echo "FAIL  $$file is missing"; status=1; }; \
-	done; \
-	$(PYTHON) scripts/def_pin_order.py compare --label "cpart_tile pin order, frozen and ECO" \
-	    $(TILE_ABSTRACT)/cpart_tile_pin_order.txt $(TILE_ECO_ABSTRACT)/cpart_tile_pin_order.txt || status=1; \
-	$(PYTHON) scripts/def_pin_order.py compare --label "cpart pin order, frozen and ECO" \
-	    $(HANDOFF_PIN_ORDERS) || status=1; \
+	$(foreach design,$(filter-out frozen,$(HANDOFF_DESIGNS)), \
+	    $(call handoff_pin_compare,cpart_tile,$(design),$(handoff_tile_frozen)/cpart_tile_pin_order.txt, \
+	        $(handoff_tile_$(design))/cpart_tile_pin_order.txt) \
+	    $(call handoff_pin_compare,cpart,$(design),$(HANDOFF)/frozen/cpart/cpart_pin_order.txt, \
+	        $(HANDOFF)/$(design)/cpart/cpart_pin_order.txt)) \
 	test $$status -eq 0
 
 handoff: handoff-pin-order handoff-sdc
@@ -148,13 +156,17 @@ handoff: handoff-pin-order handoff-sdc
 # --------------------------- collection ---------------------------
 
 # Each level: GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC by
-# mode and the pin order, for the frozen design and, under eco/, for its
-# kit update ECO, whose SPEF comes from the kit update's rules. The kit
-# has one set of extraction rules, so one SPEF serves every corner. The
-# hand-off files are made once every layout is in place.
-views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstract top-eco-abstract
-	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco"
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart $(VIEWS)/eco/cpart_tile $(VIEWS)/eco/cpart
+# mode and the pin order, for the frozen design, under eco/ for its kit
+# update ECO and under fix/ for the functional ECO of release 1.2, which
+# is the design handed off for the chip. Both ECOs' SPEFs come from the
+# kit update's rules. The kit has one set of extraction rules, so one
+# SPEF serves every corner. The hand-off files are made once every
+# layout is in place.
+views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstract top-eco-abstract \
+       tile-fix-abstract top-fix-abstract
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco fix"
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart \
+	    $(foreach design,eco fix,$(VIEWS)/$(design)/cpart_tile $(VIEWS)/$(design)/cpart)
 	cp $(TILE_OUT)/6_final.gds $(VIEWS)/cpart_tile/cpart_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/cpart_tile/cpart_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/cpart_tile/cpart_tile.spef
@@ -167,12 +179,14 @@ views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstra
 	cp $(TOP_ABSTRACT)/cpart.lef $(foreach c,$(VIEW_CORNERS),$(TOP_ABSTRACT)/cpart_$(c).lib) $(VIEWS)/cpart/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/frozen/cpart/cpart_$(mode).sdc) \
 	    $(HANDOFF)/frozen/cpart/cpart_pin_order.txt $(VIEWS)/cpart/
-	for level in cpart_tile cpart; do \
-	    from=$(BUILD)/$${level}_eco; to=$(VIEWS)/eco/$$level; \
-	    cp $$from/6_final.gds $$to/$$level.gds && cp $$from/6_final.v $$to/$$level.v && \
-	    cp $$from/6_final.spef $$to/$$level.spef && cp $$from/abstract/* $$to/ || exit 1; \
-	    cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eco/$$level/$${level}_$(mode).sdc) $$to/ || exit 1; \
+	for design in eco fix; do \
+	    for level in cpart_tile cpart; do \
+	        from=$(BUILD)/$${level}_$$design; to=$(VIEWS)/$$design/$$level; \
+	        cp $$from/6_final.gds $$to/$$level.gds && cp $$from/6_final.v $$to/$$level.v && \
+	        cp $$from/6_final.spef $$to/$$level.spef && cp $$from/abstract/* $$to/ || exit 1; \
+	        cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$$design/$$level/$${level}_$(mode).sdc) $$to/ || exit 1; \
+	    done; \
+	    cp $(HANDOFF)/$$design/cpart/cpart_pin_order.txt $(VIEWS)/$$design/cpart/ || exit 1; \
 	done
-	cp $(HANDOFF)/eco/cpart/cpart_pin_order.txt $(VIEWS)/eco/cpart/
 	cd $(VIEWS) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "views in $(VIEWS):"; cd $(VIEWS) && find . -type f | sort
