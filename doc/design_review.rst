@@ -11,7 +11,11 @@ The plan of the engine was reviewed before design work, and again after
 the changes that the first review brought. Each finding was shown by a
 concrete failing case, and the plan was changed to remove it unless the
 requirements left no room. Findings R1 to R13 come from the first review
-and S1 to S5 from the second.
+and S1 to S5 from the second. The functional ECO of release 1.2 was
+reviewed on its own against the requirements, the plan and the
+Thornbill-CPART Interface Description, and gave findings E1 to E5. That
+review found no failing case in the new dictionary size or in timing on
+the paths that the ECO touches.
 
 1 Findings
 ==========
@@ -192,3 +196,70 @@ records in ``runs/``, not here.
        registered.
      - ``backpressure`` run with ``line_ready`` toggling, port timing of the
        top (Thornbill-CPART Engine Specification, section 8.1)
+   * - E1
+     - A host raises ``reg_req`` for a write and holds it until ``reg_ack``,
+       as the handshake requires, and ``reg_rst_n`` is applied for 8 edges
+       before the acknowledge. The first plan took a request only after
+       ``reg_req`` had been seen low since the reset, so this host waits
+       forever, and a host that times out and retries can still write
+       twice.
+     - high
+     - The change was dropped. A held ``reg_req`` is taken again after the
+       reset, as in release 1.1, and a host that needs one effect lowers
+       ``reg_req`` while ``reg_rst_n`` is low (Thornbill-CPART Interface
+       Description, section 5.2).
+     - ``port_reset`` run, a ``SEED`` write and a ``BEAT_COUNT`` clear under
+       traffic held through ``reg_rst_n``, each acknowledged after it and
+       taking effect at least once and never after its ``reg_ack``
+   * - E2
+     - A page with a second beat with ``col_first`` adds 2 to
+       ``PAGE_COUNT`` in release 1.1 and 1 in release 1.2, and after a core
+       reset in mid-page ``STATUS`` reads 0x00 in one and 0x10 in the other.
+       A check of either in one testbench fails on one of the designs.
+     - medium
+     - The main testbench holds only checks whose outcome is the same in
+       both releases, the exact reset edges and the mutant tests among
+       them. Checks of the new behaviour, and the changes to existing checks
+       that it calls for, are in the testbench patch in ``eco/``.
+     - bench of the frozen and kit update configurations on the main
+       testbench, and of ``cpart_tile_fix`` and ``cpart_fix`` on the
+       patched one, in one sign-off (Run 025)
+   * - E3
+     - A new ``frame_error`` flop named with the ECO's prefix cannot be
+       matched by name to the register of the patched synthesis, and named
+       as synthesis names it, it falls outside a ``[frozen]`` exception that
+       names only the prefix.
+     - medium
+     - New registers keep the names of the patched synthesis and are listed
+       by name in the ``[frozen]`` exceptions, or the equivalence proof gets
+       a register map. The ECO's combinational cells and repair buffers
+       carry its prefix.
+     - sign-off equivalence and frozen checks of ``cpart_tile_fix`` and
+       ``cpart_fix``, and the equivalence proof of the ECO netlists against
+       the patched RTL (Run 024)
+   * - E4
+     - With ``line_ready`` low, data page P0 waits in the head register of
+       dispatch while the first beat of P1 is accepted at the column port.
+       A ``PAGE_COUNT`` counted at dispatch counts neither page for as long
+       as ``line_ready`` stays low, although a read is bounded by the
+       events before the rise of ``reg_req``.
+     - medium
+     - Pages are counted, and beats outside a page flagged, at the column
+       port's accepting edge, from a page flag that an accepted
+       ``col_first`` sets and an accepted ``col_last`` clears
+       (Thornbill-CPART Interface Description, sections 1.1 and 4.1).
+     - ``backpressure`` run of the patched testbench, ``line_ready`` held
+       low with pages waiting, ``PAGE_COUNT`` and ``BEAT_COUNT`` read
+       against the model and within the bounds of a read
+   * - E5
+     - ``ID`` has no free field, so a host cannot tell whether
+       ``PAGE_COUNT`` and ``STATUS`` bit 4 have their release 1.1 or their
+       release 1.2 meaning.
+     - low
+     - A read-only ``REVISION`` register at 0x01C reads 1 in release 1.2,
+       where release 1.1 reads 0 at an address that it does not list
+       (Thornbill-CPART Interface Description, section 4.5). The testbench
+       patch moves 0x01C out of the main testbench's reads of unlisted
+       addresses.
+     - ``registers`` run of the patched testbench, reads and writes of
+       ``REVISION`` at byte addresses 0x01C to 0x01F

@@ -12,7 +12,8 @@ pages enter on a 256-bit valid/ready stream, eight tiles turn each value
 into a record in one of ``NUM_PARTITIONS`` partitions, and full 64-byte
 lines of packed records leave on a 512-bit valid/ready stream. This
 document gives everything that can be seen at the ports and registers,
-in enough detail to verify the engine from it.
+in enough detail to verify the engine from it. It describes release 1.2.
+Section 7 lists where release 1.1 behaves differently.
 
 1 Ports
 =======
@@ -54,15 +55,35 @@ Port               Dir    Width  Function
 1.1 Column port
 ---------------
 
-A beat transfers at a rising edge of ``clk`` where ``col_valid`` and
-``col_ready`` are both high. The source holds a beat and its flags stable
-while ``col_valid`` is high and ``col_ready`` is low. ``col_desc`` is read
-only on a beat with ``col_first``. A page runs from a beat with
-``col_first`` to the next beat with ``col_last``, and a one-beat page has
-both flags. A beat with ``col_first`` that arrives before the ``col_last``
-of the page in progress is taken as a further beat of that page. A beat
-without ``col_first`` outside a page is accepted and discarded, and sets no
-flag.
+A beat is accepted at a rising edge of ``clk`` where ``col_valid`` and
+``col_ready`` are both high, its accepting edge. The source holds a beat
+and its flags stable while ``col_valid`` is high and ``col_ready`` is low.
+``col_desc`` is read only on a beat that starts a page.
+
+A page runs from a beat with ``col_first`` to the next beat with
+``col_last``. The column port tracks this with a page flag, which an
+accepted beat with ``col_first`` sets and an accepted beat with
+``col_last`` clears, so a beat with both flags is a one-beat page and
+leaves the flag clear. The flag is clear after a core reset. Each
+accepted beat is handled by its own flags and by the page flag that the
+beats before it left, as the following table gives.
+
+===========  =============  ============  =================================  ==============  ===============  ==========
+Flag before  ``col_first``  ``col_last``  Beat                               Adds 1 to       Sets             Flag after
+                                                                             ``PAGE_COUNT``  ``frame_error``
+===========  =============  ============  =================================  ==============  ===============  ==========
+clear        1              0             first beat of a page               yes             no               set
+clear        1              1             one-beat page                      yes             no               clear
+clear        0              0 or 1        outside a page, discarded          no              yes              clear
+set          0              0             further beat of the page           no              no               set
+set          0              1             last beat of the page              no              no               clear
+set          1              0             further beat, ``col_desc`` unused  no              no               set
+set          1              1             last beat, ``col_desc`` unused     no              no               clear
+===========  =============  ============  =================================  ==============  ===============  ==========
+
+Every accepted beat adds 1 to ``BEAT_COUNT``, a discarded one included.
+A beat with ``col_first`` inside a page belongs to that page and counts
+towards its length, so it can set ``STATUS.length_error`` (section 2.2).
 
 1.2 Line port
 -------------
@@ -155,11 +176,16 @@ normally.
 ----------------------------
 
 Entry ``i`` of the page is written to dictionary index ``first + i`` in
-every tile. Entries whose index is 512 or more are dropped. The dictionary
-size becomes ``min(512, first + count)``, also when the page ends early,
-and the entries that such a page does not carry keep their earlier values.
-An entry that has never been written holds an undefined value. After a
-core reset the dictionary size is 0 (section 5.1).
+every tile. Entries whose index is 512 or more are dropped. Once the page
+has ended, the dictionary size becomes ``min(512, first + n)``, where
+``n`` is the number of entries that the page carried. A page of ``b``
+beats carries ``n = min(count, 4*b)`` entries, so a page that ends early
+sets the size just past its last entry, and a page that runs on past
+``count`` sets ``min(512, first + count)``. Every load page sets the
+size, also to less than it was. Entries that a page does not write keep
+their earlier values. An entry that has never been written holds an
+undefined value. After a core reset the dictionary size is 0
+(section 5.1).
 
 Loads and data pages act in stream order in every tile. A value looks up
 the entries and the size left by every load page ahead of its own page in
@@ -250,7 +276,7 @@ Registers are 32 bits wide. Bits 1:0 of ``reg_addr`` are ignored, so any
 byte address selects the register of its word (0x005 to 0x007 reach
 ``CONFIG``). A read of an address that is not listed returns 0, and a
 write to it is ignored. Bits that a register does not list read 0. Writes
-to them, to ``ID`` and to ``STATUS`` bit 8 are ignored.
+to them, to ``ID``, to ``REVISION`` and to ``STATUS`` bit 8 are ignored.
 
 =======  ===============  ======  =============  =====================================
 Offset   Name             Access  Reset          Contents
@@ -259,22 +285,33 @@ Offset   Name             Access  Reset          Contents
 0x004    ``CONFIG``       RW      0x0000_1010    record fields (4.3)
 0x008    ``SEED``         RW      0xFFFF_FFFF    CRC-32C seed
 0x00C    ``STATUS``       RW1C    0x0000_0000    sticky error flags (4.4)
-0x010    ``PAGE_COUNT``   RO/WC   0              beats with ``col_first`` accepted
+0x010    ``PAGE_COUNT``   RO/WC   0              pages started at the column port
 0x014    ``BEAT_COUNT``   RO/WC   0              beats accepted at the column port
 0x018    ``LINE_COUNT``   RO/WC   0              lines sent at the line port
+0x01C    ``REVISION``     RO      0x0000_0001    release of the engine (4.5)
 =======  ===============  ======  =============  =====================================
 
 RW1C bits are cleared by writing 1. A write of any value to a WC counter
-clears it. Counters count modulo 2\ :sup:`32`. ``PAGE_COUNT`` also counts
-a beat with ``col_first`` inside a page, and ``BEAT_COUNT`` also counts
-discarded beats. Where an event meets a clearing write in one cycle, the
-event wins: an error flag stays set, and a counter reads 1 after the clear.
+clears it. Counters count modulo 2\ :sup:`32`. ``PAGE_COUNT`` counts the
+beats that start a page (section 1.1), for pages of every kind, and
+``BEAT_COUNT`` counts every accepted beat. A write takes effect at one
+edge of ``clk``. A beat acts on ``PAGE_COUNT``, ``BEAT_COUNT`` and
+``STATUS.frame_error`` at the edge after its accepting edge, whether or
+not the engine has taken its page further. Where an event and a clearing
+write act at the same edge, the event wins. An error flag then stays set,
+and a counter reads 1 after the clear.
 
 A read returns the register's contents at one edge of ``clk`` between the
 rise of ``reg_req`` and the rise of ``reg_ack``, all 32 bits from that
 edge. A counter read while it counts therefore returns at least the count
 of events before the rise of ``reg_req`` and at most that of events before
-the rise of ``reg_ack``.
+the rise of ``reg_ack``. For ``PAGE_COUNT``, ``BEAT_COUNT`` and
+``frame_error`` the time of the event is the beat's accepting edge, also
+while its page waits in the engine behind a stalled line port. In the
+same way, a write of 1 to ``STATUS`` bit 4 clears ``frame_error`` for
+every beat outside a page accepted before the rise of its ``reg_req``,
+and a beat outside a page accepted after the rise of its ``reg_ack``
+leaves the flag set.
 
 4.2 ID
 ------
@@ -319,12 +356,36 @@ Bit    Field               Set by
 1      ``length_error``    a page whose last flag is not on its expected beat
 2      ``kind_error``      a page of a reserved kind
 3      ``config_error``    a ``CONFIG`` write that was not taken
+4      ``frame_error``     a beat without ``col_first`` accepted outside a page
 8      ``config_pending``  read only: a taken write waits for a data page
 =====  ==================  ====================================================
 
+Bits 0 to 4 are sticky and are cleared by writing 1. ``frame_error`` is
+set by every beat that section 1.1 discards as outside a page, also by
+the beats that are discarded after a core reset (section 5.1). A beat
+outside a page that is accepted at the edge before a write of 1 to bit 4
+takes effect sets the flag at the write's edge, so the flag stays set
+(section 4.1).
+
 ``config_pending`` is set by a taken ``CONFIG`` write and by every ``SEED``
 write. It clears when the next data page in the column stream starts, and
-stays set as long as no data page follows.
+stays set as long as no data page follows. The tiles receive new values
+only in a configuration beat that dispatch sends ahead of the next data
+page, so that every tile applies them at the same position in the column
+stream. Until that beat has been sent, the values have not reached the
+tiles, and the flag shows this.
+
+4.5 REVISION
+------------
+
+``REVISION`` reads 0x0000_0001 in release 1.2. It is read only, and no
+reset changes it. A host reads it with an ordinary register read at byte
+address 0x01C (0x01D to 0x01F reach it too). Release 1.1 does not list
+this address and reads 0 there, while ``ID`` reads the same in both
+releases. A host that serves both releases reads ``REVISION`` once after
+power-up. It then takes ``PAGE_COUNT``, ``STATUS`` bit 4 and the
+dictionary size after a short load page with the meaning of release 1.1
+if it read 0, or of release 1.2 if it read 1 (section 7).
 
 5 Resets
 ========
@@ -346,10 +407,11 @@ first edge at which it is sampled low, and edge L the last.
   beat or line that transferred at edge 0 or earlier and was not yet
   delivered is lost, like every page, record and line held in the engine.
 - ``col_ready`` rises at edge L + 3, so the first beat can transfer at edge
-  L + 4. Beats are then accepted and discarded until a beat with
-  ``col_first``, so a source that continues an interrupted page loses only
-  the rest of that page. ``line_ready`` is ignored until the first line of
-  a page accepted after the reset.
+  L + 4. The page flag is clear, so beats are then accepted and discarded
+  until a beat with ``col_first``, and each of them sets
+  ``STATUS.frame_error``. A source that continues an interrupted page loses
+  only the rest of that page. ``line_ready`` is ignored until the first
+  line of a page accepted after the reset.
 - The configuration, status and counters return to their reset values, and
   the dictionary size becomes 0. Dictionary entries are not cleared, but
   an entry written by a load page that was still in progress in any tile at
@@ -362,6 +424,15 @@ first edge at which it is sampled low, and edge L the last.
   performed on the reset values at edge L + 3, L + 4 or L + 5, and is
   acknowledged within 8 ``reg_clk`` cycles of that edge. A request taken
   later is performed normally, at edge L + 4 or later.
+
+A write acknowledged just before a core reset is undone by it. The write
+was performed before edge 0, and the reset returns every register to its
+reset value, whatever wrote it. The port completes the access instead of
+cutting its ``reg_ack`` short, because a shortened acknowledge could be
+missed by the ``reg_clk`` synchronizer, so ``reg_ack`` can still rise
+while ``rst_n`` is low. A write whose request the host raises after it
+has driven ``rst_n`` low is taken after edge 0 and performed on the reset
+values, so it is kept.
 
 5.2 Register port reset
 -----------------------
@@ -384,6 +455,13 @@ sampled low.
   their contents, events are still counted, and traffic on the column and
   line ports goes on.
 
+A held ``reg_req`` is taken again because the reset clears the port's
+record of the transfer, so the port cannot tell the held request from a
+new one, and refusing it would hang a host that holds ``reg_req`` until
+``reg_ack`` rises. A host that must not repeat an access lowers
+``reg_req`` while ``reg_rst_n`` is low. The access has then taken effect
+once or not at all.
+
 5.3 Both resets
 ---------------
 
@@ -392,7 +470,10 @@ returns to the idle state once both have been held for their minimum
 lengths. A register access that waits for the end of a core reset may be
 dropped by a register port reset (section 5.2). At power-up both resets
 must be applied with both clocks running, because only ``reg_rst_n``
-brings the register port to its idle state.
+brings the register port to its idle state. The ``clk`` side of the port
+has no reset of its own, so that a core reset never cuts an access in
+flight. It returns to idle once the request that ``reg_rst_n`` clears has
+crossed its synchronizers, and these need ``clk``.
 
 6 Performance
 =============
@@ -402,3 +483,35 @@ cycle, eight values per cycle in all, on data pages of 1 to 8 beats. A
 page of more than 10 beats is legal. It waits for an empty tile and holds
 the column stream while that tile drains, because a page is steered whole
 and a tile buffers at most 10 beats.
+
+7 Release 1.1
+=============
+
+Release 1.1 differs from this description in the four behaviours that the
+following table gives. The ports, their handshakes, the resets and every
+other register behave the same in both releases.
+
+============================  =====================================  =====================================
+Behaviour                     Release 1.1                            Release 1.2
+============================  =====================================  =====================================
+Size after a short load page  ``min(512, first + count)``, taken at  ``min(512, first + n)``, taken once
+                              the page's first beat                  the page has ended (section 2.3)
+``PAGE_COUNT``                every accepted beat with               accepted beats that start a page
+                              ``col_first``, also inside a page      (section 1.1)
+Beat outside a page           accepted and discarded, sets no flag   accepted and discarded, sets
+                                                                     ``STATUS.frame_error`` (section 1.1)
+Address 0x01C                 not listed, reads 0                    ``REVISION``, reads 0x0000_0001
+============================  =====================================  =====================================
+
+A host of release 1.1 therefore sees the following. A code at or above
+``first + n`` but below ``min(512, first + count)`` of a load page that
+ended early passes the range check and looks up an entry that the page
+did not write. A page with a second beat with ``col_first`` adds 2 to
+``PAGE_COUNT``. ``STATUS`` bit 4 always reads 0, also after a source has
+gone on with a page after a core reset in mid-page.
+
+Both releases take a ``reg_req`` held through ``reg_rst_n`` as a new
+request (section 5.2), undo a write acknowledged just before a core reset
+(section 5.1), keep ``config_pending`` set until a data page follows
+(section 4.4), and need ``reg_rst_n`` at power-up with ``clk`` running
+(section 5.3).
