@@ -460,7 +460,11 @@ record of the transfer, so the port cannot tell the held request from a
 new one, and refusing it would hang a host that holds ``reg_req`` until
 ``reg_ack`` rises. A host that must not repeat an access lowers
 ``reg_req`` while ``reg_rst_n`` is low. The access has then taken effect
-once or not at all.
+once or not at all. A host that still holds ``reg_req`` when
+``reg_rst_n`` rises must keep it high until the next ``reg_ack``, because
+the port has taken it as a new access. If the host lowers it before that
+acknowledge and starts another access, the acknowledge and read data of
+the repeated access are taken for those of the new one.
 
 5.3 Both resets
 ---------------

@@ -14,8 +14,11 @@ module cpart_tb;
 
   localparam int  CORE_RESET_EDGES = 16;
   localparam int  PORT_RESET_EDGES = 8;
-  localparam int  READY_EDGES      = 16;
+  localparam int  READY_EDGE       = 3;
+  localparam int  ACCESS_EDGE_LAST = 5;
   localparam int  ACK_CYCLES       = 8;
+  localparam int  LOAD_CYCLES      = 2;
+  localparam int  LOAD_SLACK       = 4;
   localparam int  MAX_ERRORS       = 40;
   localparam real REG_PERIOD_NS    = 4.0;
   localparam real REG_PHASE_NS     = 1.337;
@@ -100,7 +103,11 @@ module cpart_tb;
   int               core_resets;
   int               port_resets;
   realtime          core_edge0_time;
+  realtime          core_last_low_time;
   realtime          port_edge0_time;
+  realtime          ack_rise_time;
+  int               ready_edge_low;
+  int               ready_edge_high;
 
   // column monitor
   bit               page_open;
@@ -110,6 +117,7 @@ module cpart_tb;
   realtime          page_start;
   longint           count_pages;
   longint           count_beats;
+  longint           beats_total;
   longint           count_lines;
   longint           line_bits_total;
   longint           pages_since_reset;
@@ -191,6 +199,9 @@ module cpart_tb;
   endfunction
 
   task automatic finish_run();
+    if (ready_edge_high >= 0)
+      $display("col_ready rose at edge L + %0d to L + %0d after %0d core resets",
+               ready_edge_low, ready_edge_high, core_resets);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -226,12 +237,10 @@ module cpart_tb;
         bench_error("col_ready or line_valid is unknown");
       end
 
-      // recovery
+      // Recovery. Each edge sees col_ready as the edge before left it, so edge L + k + 1 shows edge L + k.
       if (rst_n === 1'b1 && ready_pending) begin
-        if (col_ready === 1'b1)
-          ready_pending = 0;
-        else if (cycle - core_last_low >= READY_EDGES + 1) begin
-          bench_error($sformatf("col_ready still low %0d edges after the reset", cycle - core_last_low));
+        if (col_ready === 1'b1 || cycle - 1 - core_last_low >= READY_EDGE) begin
+          recovery_edge(col_ready === 1'b1, int'(cycle - 1 - core_last_low));
           ready_pending = 0;
         end
       end
@@ -242,6 +251,7 @@ module cpart_tb;
           page_open = 0;
         end else begin
           count_beats++;
+          beats_total++;
           if (col_first && page_open) begin
             if (!inner_first_sent)
               bench_error("bench stream starts a page inside another");
@@ -287,6 +297,7 @@ module cpart_tb;
 
     if (rst_n !== 1'b1) begin
       core_last_low = cycle;
+      core_last_low_time = $realtime;
       ready_pending = 1;
     end
 
@@ -319,7 +330,21 @@ module cpart_tb;
     core_prev_sample = (rst_n === 1'b1);
   end
 
+  function automatic void recovery_edge(bit ready, int edge_index);
+    if (!ready) begin
+      bench_error($sformatf("col_ready still low at edge L + %0d of a core reset", edge_index));
+      return;
+    end
+    if (edge_index != READY_EDGE)
+      bench_error($sformatf("col_ready rose at edge L + %0d of a core reset, not L + %0d", edge_index, READY_EDGE));
+    ready_edge_low = (edge_index < ready_edge_low) ? edge_index : ready_edge_low;
+    ready_edge_high = (edge_index > ready_edge_high) ? edge_index : ready_edge_high;
+  endfunction
+
   // ----------------------- register monitor -------------------------
+
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
 
   always @(posedge reg_clk) begin
     bit edge0;
@@ -1143,7 +1168,61 @@ module cpart_tb;
     end
 
     line_shares();
+    counters_while_stalled();
     close_run();
+  endtask
+
+  // Pages wait in the engine behind a stopped line port while PAGE_COUNT and BEAT_COUNT are read. A read
+  // counts every beat accepted before its reg_req rose, since the counters act at the column port. The
+  // pages are whole and each starts with col_first, so both releases count them alike.
+  task automatic counters_while_stalled();
+    logic [31:0] values[$];
+    int          stalled_reads;
+
+    flush_and_drain();
+    line_ready_mode = READY_LOW;
+    stalled_reads = 0;
+    fork
+      begin
+        for (int i = 0; i < 24; i++) begin
+          values.delete();
+          for (int j = 0; j < 1024; j++)
+            values.push_back(random_value(2));
+          send_values(KIND_PLAIN, 2, values, 10);
+        end
+      end
+      begin
+        for (int i = 0; i < 8; i++) begin
+          idle($urandom_range(50, 400));
+          read_count_stalled(REG_PAGES, count_pages, stalled_reads);
+          read_count_stalled(REG_BEATS, count_beats, stalled_reads);
+        end
+        line_ready_mode = READY_HIGH;
+      end
+    join
+    $display("%0d counter reads with the column port stalled", stalled_reads);
+    if (stalled_reads < 4)
+      bench_error($sformatf("only %0d counter reads saw the column port stalled", stalled_reads));
+    flush_and_drain();
+    idle(50);
+    check_counters("after pages waited behind the line port");
+  endtask
+
+  task automatic read_count_stalled(logic [11:0] address, ref longint count, ref int stalled_reads);
+    logic [31:0] value;
+    bit          acknowledged;
+    bit          stalled;
+    longint      counted;
+    @(negedge reg_clk);
+    counted = count;
+    stalled = (col_valid === 1'b1 && col_ready === 1'b0);
+    reg_access(1'b0, address, 32'd0, value, acknowledged);
+    stalled = stalled && col_ready === 1'b0 && count == counted;
+    if (value < 32'(counted) || value > 32'(count))
+      bench_error($sformatf("register 0x%03h reads %0d with pages waiting, expected %0d to %0d", address, value,
+                            counted, count));
+    if (stalled)
+      stalled_reads++;
   endtask
 
   // Sixteen pages of 32-bit records, all in one partition, two pages for each tile and four lines to a page
@@ -1307,7 +1386,39 @@ module cpart_tb;
         send_values(KIND_CODES, 9, values);
       end
     end
+
+    load_rate();
     close_run();
+  endtask
+
+  // One-beat load pages of one or two entries, back to back. A tile loads two entries a cycle after one
+  // cycle for the descriptor, so once the FIFOs are full the column port takes one such page every two
+  // cycles. Broadcast beats wait for the slowest tile, and the first pages only fill the FIFOs.
+  task automatic load_rate();
+    logic [63:0] entries[$];
+    realtime     start;
+    real         cycles;
+    int          pages;
+    int          filling;
+
+    line_ready_mode = READY_HIGH;
+    flush_and_drain();
+    pages = 96;
+    filling = 16;
+    for (int i = 0; i < pages; i++) begin
+      entries.delete();
+      for (int j = 0; j < 1 + i % 2; j++)
+        entries.push_back({$urandom, $urandom});
+      send_dictionary($urandom_range(0, DICT_ENTRIES - 2), entries);
+      if (i == filling)
+        start = page_accept_time;
+    end
+    cycles = (page_accept_time - start) / clk_period_ns;
+    $display("load pages of one or two entries: %0d pages in %0.0f cycles", pages - filling - 1, cycles);
+    if (cycles > LOAD_CYCLES * (pages - filling - 1) + LOAD_SLACK)
+      bench_error($sformatf("%0d one-beat load pages took %0.0f cycles, more than %0d", pages - filling - 1,
+                            cycles, LOAD_CYCLES * (pages - filling - 1) + LOAD_SLACK));
+    load_dictionary();
   endtask
 
   // ---------------------------- registers ---------------------------
@@ -1785,7 +1896,60 @@ module cpart_tb;
         send_random_data();
       flush_and_drain();
     end
+
+    // a held clear of BEAT_COUNT under traffic
+    traffic_done = 0;
+    fork
+      while (!traffic_done)
+        send_random_data(4, $urandom_range(1), 20);
+      begin
+        for (int delay = 0; delay < 8; delay++)
+          clear_through_reset(delay);
+        traffic_done = 1;
+      end
+    join
+    flush_and_drain();
+    reg_write_value(REG_BEATS, 32'd0);
     close_run();
+  endtask
+
+  // A clear of BEAT_COUNT held through reg_rst_n takes effect at least once, and not after its reg_ack, so
+  // a read counts every beat after that reg_ack and none from before its reg_req rose.
+  task automatic clear_through_reset(int delay);
+    logic [31:0] value;
+    bit          acknowledged;
+    longint      raised;
+    longint      acknowledge;
+    longint      read_raised;
+    int          waited;
+    idle($urandom_range(20, 120));
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = REG_BEATS;
+    reg_wdata = $urandom;
+    reg_req = 1'b1;
+    raised = beats_total;
+    port_reset_after(delay);
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 4 * ACK_CYCLES);
+    acknowledge = beats_total;
+    if (reg_ack !== 1'b1)
+      bench_error($sformatf("delay %0d: a clear held through reg_rst_n is not acknowledged after it", delay));
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b0);
+    idle($urandom_range(0, 60));
+    @(negedge reg_clk);
+    read_raised = beats_total;
+    reg_access(1'b0, REG_BEATS, 32'd0, value, acknowledged);
+    if (value < 32'(read_raised - acknowledge) || value > 32'(beats_total - raised))
+      bench_error($sformatf("delay %0d: BEAT_COUNT %0d after a clear held through reg_rst_n, expected %0d to %0d",
+                            delay, value, read_raised - acknowledge, beats_total - raised));
   endtask
 
   // A request held high through reg_rst_n is taken as a new one after it
@@ -1946,6 +2110,155 @@ module cpart_tb;
     load_dictionary(0, 64);
     for (int i = 0; i < 6; i++)
       send_random_data();
+    close_run();
+  endtask
+
+  // --------------------------- reset edges --------------------------
+
+  localparam int ACCESS_SEED  = 0;
+  localparam int ACCESS_BEATS = 1;
+  localparam int ACCESS_WRITE = 2;
+
+  localparam int RAISE_IN_RESET   = 0;
+  localparam int RAISE_AFTER_CORE = 1;
+  localparam int RAISE_AFTER_PORT = 2;
+
+  // Random traffic cut by rst_n of the given length, with one register access raised after edge 0: some
+  // reg_clk cycles into the reset, in the first reg_clk cycle after rst_n rises, or in the first cycle
+  // after a reg_rst_n that starts with rst_n. Pages are offered from the cycle after edge L, so the first
+  // beat is accepted at edge L + 4 and counted at edge L + 5.
+  task automatic reset_edge_round(int length, int port_length, int mode, int raise, int access,
+                                  ref real delay_low, ref real delay_high);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [11:0] address;
+    bit          acknowledged;
+    bit          waited;
+    realtime     last_low;
+    realtime     delay;
+    string       what;
+
+    reg_write_value(REG_SEED, $urandom & 32'h7FFF_FFFF);
+    ready_random(50);
+    fork
+      begin
+        fork
+          forever
+            send_random_data(8, $urandom_range(1), 10);
+          idle($urandom_range(40, 300));
+        join_any
+        disable fork;
+      end
+    join
+
+    address = (access == ACCESS_BEATS) ? REG_BEATS : REG_SEED;
+    written = $urandom;
+    fork
+      begin
+        core_reset(length);
+        line_ready_mode = READY_HIGH;
+        next_row = 0;
+        epoch_rows = 0;
+        row_window_bits = 16;
+        for (int i = 0; i < 4; i++)
+          send_random_data(8, 1);
+      end
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        release_column();
+      end
+      begin
+        wait (rst_n === 1'b0);
+        case (mode)
+          RAISE_IN_RESET: begin
+            repeat (raise) @(posedge reg_clk);
+            @(negedge reg_clk);
+          end
+          RAISE_AFTER_CORE: begin
+            wait (rst_n === 1'b1);
+            @(negedge reg_clk);
+          end
+          default: begin
+            port_reset(port_length);
+          end
+        endcase
+        reg_access(access == ACCESS_WRITE, address, written, value, acknowledged);
+      end
+    join
+
+    // The request register takes reg_req at the next rising edge of reg_clk, and the clk side takes it two
+    // synchronizer stages and one edge later. A request that must have been taken by edge L waits.
+    last_low = core_last_low_time;
+    waited = last_request_time + REG_PERIOD_NS / 2.0 + 4.0 * clk_period_ns <= last_low;
+    delay = ack_rise_time - (last_low + READY_EDGE * clk_period_ns);
+    what = $sformatf("%s %s 0x%03h after a core reset of %0d edges", waited ? "waiting" : "later",
+                     (access == ACCESS_WRITE) ? "write of" : "read of", address, length);
+    if (!acknowledged) begin
+      bench_error($sformatf("%s: not acknowledged", what));
+    end else if (waited) begin
+      if (delay <= 0.0)
+        bench_error($sformatf("%s: reg_ack rose %0.2f ns before edge L + %0d", what, -delay, READY_EDGE));
+      if (ack_rise_time > last_low + ACCESS_EDGE_LAST * clk_period_ns + ACK_CYCLES * REG_PERIOD_NS)
+        bench_error($sformatf("%s: reg_ack rose %0.2f ns after edge L + %0d", what,
+                              ack_rise_time - last_low - ACCESS_EDGE_LAST * clk_period_ns, ACCESS_EDGE_LAST));
+      delay_low = (delay / REG_PERIOD_NS < delay_low) ? delay / REG_PERIOD_NS : delay_low;
+      delay_high = (delay / REG_PERIOD_NS > delay_high) ? delay / REG_PERIOD_NS : delay_high;
+    end else if (ack_rise_time <= last_low + (READY_EDGE + 1) * clk_period_ns) begin
+      bench_error($sformatf("%s: reg_ack rose %0.2f ns after edge L, before edge L + %0d", what,
+                            ack_rise_time - last_low, READY_EDGE + 1));
+    end
+
+    // Reset values. A waiting read of BEAT_COUNT at edge L + 5 at the latest sees the first beat or none,
+    // and a waiting write is performed after the registers leave reset, so it is kept.
+    case (access)
+      ACCESS_SEED: begin
+        if (value !== SEED_RESET)
+          bench_error($sformatf("%s: reads 0x%08h", what, value));
+      end
+      ACCESS_BEATS: begin
+        if (waited && value > 32'd1)
+          bench_error($sformatf("%s: reads %0d, so it was performed after edge L + %0d", what, value,
+                                ACCESS_EDGE_LAST));
+      end
+      default: begin
+        reg_read_value(REG_SEED, value);
+        if (value !== written)
+          bench_error($sformatf("%s: SEED reads 0x%08h, not the 0x%08h written", what, value, written));
+      end
+    endcase
+    $display("%s, mode %0d: reg_ack %0.2f reg_clk cycles after edge L + %0d, reads 0x%08h",
+             what, mode, delay / REG_PERIOD_NS, READY_EDGE, value);
+
+    resync_config();
+    flush_and_drain();
+    check_status("after a reset with a waiting access");
+  endtask
+
+  task automatic test_reset_edges();
+    int  lengths[$];
+    real delay_low;
+    real delay_high;
+    int  raise;
+    int  port_length;
+
+    load_dictionary(0, 64);
+    delay_low = 1000.0;
+    delay_high = -1000.0;
+    lengths = '{CORE_RESET_EDGES, CORE_RESET_EDGES + 1, CORE_RESET_EDGES + 2, CORE_RESET_EDGES + 5,
+                2 * CORE_RESET_EDGES, 3 * CORE_RESET_EDGES + 7, 5 * CORE_RESET_EDGES};
+    foreach (lengths[i]) begin
+      for (int mode = RAISE_IN_RESET; mode <= RAISE_AFTER_PORT; mode++) begin
+        for (int access = ACCESS_SEED; access <= ACCESS_WRITE; access++) begin
+          raise = int'(lengths[i] * clk_period_ns / REG_PERIOD_NS) - 3;
+          raise = $urandom_range(0, (raise > 0) ? raise : 0);
+          port_length = PORT_RESET_EDGES + ((i % 2 == 1) ? $urandom_range(1, 6) : 0);
+          reset_edge_round(lengths[i], port_length, mode, raise, access, delay_low, delay_high);
+        end
+      end
+    end
+    $display("reg_ack of a waiting access rose %0.2f to %0.2f reg_clk cycles after edge L + %0d",
+             delay_low, delay_high, READY_EDGE);
     close_run();
   endtask
 
@@ -2242,10 +2555,13 @@ module cpart_tb;
     ready_pending = 0;
     core_resets = 0;
     port_resets = 0;
+    ready_edge_low = 1000;
+    ready_edge_high = -1;
     page_open = 0;
     inner_first_sent = 0;
     count_pages = 0;
     count_beats = 0;
+    beats_total = 0;
     count_lines = 0;
     line_bits_total = 0;
     pages_since_reset = 0;
@@ -2319,6 +2635,7 @@ module cpart_tb;
       "core_reset":   fork test_core_reset(); join
       "port_reset":   fork test_port_reset(); join
       "resets":       fork test_resets(); join
+      "reset_edges":  fork test_reset_edges(); join
       "errors":       fork test_errors(); join
       "long_pages":   fork test_long_pages(); join
       "wide_records": fork test_wide_records(); join
