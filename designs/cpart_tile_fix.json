@@ -55,6 +55,7 @@
       "+test=core_reset",
       "+test=port_reset",
       "+test=resets",
+      "+test=reset_edges",
       "+test=errors",
       "+test=long_pages",
       "+test=wide_records",
