@@ -343,6 +343,8 @@ ci:
 -include flow/top/top.mk
 -include flow/eco/tile.mk
 -include flow/eco/top.mk
+-include flow/fix/tile.mk
+-include flow/fix/top.mk
 -include scripts/checks.mk
 -include flow/views.mk
 -include flow/reports.mk
@@ -425,7 +427,7 @@ signoff:
 	$(MAKE) --no-print-directory kit-update tile-eco tile-eco-abstract tile-eco-equiv
 	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
 	$(MAKE) --no-print-directory fix-sources synth-tile-fix tile-fix tile-fix-abstract tile-fix-equiv
-	$(MAKE) --no-print-directory synth-top-fix top-fix-final top-fix-abstract top-fix-equiv
+	$(MAKE) --no-print-directory synth-top-fix top-fix-final top-fix-sources top-fix-abstract top-fix-equiv
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 signoff-frozen signoff-eco signoff-fix || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
