@@ -16,11 +16,20 @@ and the scan ports on the south edge. The ports and their protocols are
 given in the Thornbill-CPART Interface Description, and the floorplan in
 section 9 of the Thornbill-CPART Engine Specification.
 
-The engine is delivered twice, frozen on the installed kit and after the
-kit update ECO, with the same outline and pins. This is release 1.1,
-whose outline, pins, pin order, SRAM placement and top floorplan equal
-those of release 1.0. Figures marked Run 022 are those of the final
-layouts of both designs.
+Release 1.2 is delivered as three designs: the frozen design on the
+installed kit, the kit update ECO, and the functional ECO, which is made
+on the routed databases of the kit update ECO. The first two are those of
+release 1.1, unchanged. The functional ECO after the kit update is the
+design handed off for the chip. Its outline, pins, pin order, SRAM
+placement and top floorplan are those of release 1.1, which kept them
+from release 1.0. The release run checks this at each level with
+``scripts/floorplan_diff.py``, which compares the die, rows, tracks, pins
+and macros of two DEFs, and by comparing the LEFs and the pin order files
+byte for byte. Figures marked
+Run 022 are those of release 1.1's final layouts, and figures marked
+Run 024 those of the functional ECO. The timing, power and IR figures of
+sections 3 and 7 are release 1.1's, and the functional ECO's own come from
+its sign-off runs.
 
 1 Outline and Layers
 ====================
@@ -88,9 +97,12 @@ registers and not the bit order of the buses, so the neighbours must take
 it from the pin order file. ``build/views/cpart/cpart_pin_order.txt`` is
 written by ``make views`` from the top's final DEF. It lists every pin by
 edge, west to east or south to north, with its direction, layer and
-position. The ECO's file, ``build/views/eco/cpart/cpart_pin_order.txt``,
-is compared with it when the views are made, and both hold the 1,020 pins
-in the same place and order (Run 022).
+position. The kit update ECO's file,
+``build/views/eco/cpart/cpart_pin_order.txt``, is compared with it when
+the views are made, and both hold the 1,020 pins in the same place and
+order (Run 022). The functional ECO's file,
+``build/views/fix/cpart/cpart_pin_order.txt``, is compared with it in the
+same way.
 
 2.2 Tile
 --------
@@ -101,8 +113,10 @@ pulses, the reset and the scan pins (336 in all) lie in the west half, from
 x = 4.380 to 68.700 um. The 529 line pins lie in the east half, from
 x = 84.060 to 134.748 um, and ``clk`` is between the two at x = 72.972 um.
 The tile's pin order is listed in
-``build/views/cpart_tile/cpart_tile_pin_order.txt``, and the ECO tile's
-file is equal to it.
+``build/views/cpart_tile/cpart_tile_pin_order.txt``, and the files of both
+ECO tiles are equal to it. The functional ECO's tile abstract and pin
+order are compared byte for byte with the kit update tile's before the
+top reads them.
 
 3 Clocks and Resets
 ===================
@@ -209,7 +223,44 @@ its budget is 65% of the period. The write engine's ``line_ready`` is
 used in the same cycle inside the engine and has 472 ps from the pin to
 the output register (909 - 410 - 27).
 
-5 Scan
+5 Release 1.2 at the Ports and Registers
+========================================
+
+Release 1.2 adds, removes and moves no port and no pin. Every port keeps
+its width, direction, edge, layer, position and budget, and the
+handshakes of the column, line and register ports are unchanged. What
+changes is what some registers and the dictionary size report, as given
+in the following table. The sections named are those of the
+Thornbill-CPART Interface Description.
+
+=======================  ======  ============================  ================================  ==============
+Item                     Offset  Release 1.1                   Release 1.2                       Sections
+=======================  ======  ============================  ================================  ==============
+``PAGE_COUNT``           0x010   every accepted beat with      the accepted beats that start a   1.1, 4.1
+                                 ``col_first``, also inside a  page
+                                 page
+``STATUS`` bit 4         0x00C   reads 0                       ``frame_error``, sticky, RW1C,    1.1, 4.4, 5.1
+                                                               set by a beat without
+                                                               ``col_first`` outside a page,
+                                                               also after a core reset
+``REVISION``             0x01C   not listed, reads 0           read only, 0x0000_0001            4.5
+Dictionary size after a  \-      ``min(512, first + count)``   ``min(512, first + n)``, with     2.3
+load page that ends                                            ``n`` the entries that the page
+early                                                          carried
+=======================  ======  ============================  ================================  ==============
+
+Every other register and behaviour is the same in both releases
+(section 7 of the Interface Description).
+
+A host tells the releases apart by an ordinary register read of byte
+address 0x01C, once after power-up. Release 1.2 returns 0x0000_0001.
+Release 1.1 does not list that address and returns 0, and ``ID`` reads
+the same in both. Writes to 0x01C are ignored by both releases. A host
+that serves both takes ``PAGE_COUNT``, ``STATUS`` bit 4 and the
+dictionary size after a short load page with the meaning of the release
+that it has read.
+
+6 Scan
 ======
 
 Every flop is a scan flop, and shift runs at 100 MHz on both clocks with
@@ -233,10 +284,11 @@ engine has 79,500. The order of the flops in each chain is listed in
 which the layout writes when it stitches the chains again after the
 clock tree. Each chain follows the tree's leaves, so that consecutive
 flops mostly share a clock buffer (8,341 of the tile's 8,933 links and
-7,765 of the top's 7,996, Run 022). The ECO keeps the chains and their
-order.
+7,765 of the top's 7,996, Run 022). The kit update ECO keeps the chains
+and their order, and the functional ECO adds three flops to them
+(section 10).
 
-6 Power
+7 Power
 =======
 
 The engine has one supply (``VDD``) and one ground (``VSS``). The top's
@@ -285,12 +337,16 @@ to 1.90% on ``VDD`` and 2.08% on ``VSS`` for the frozen design, and to
 middles of the tiles' M6 supply pins, where its analysis draws each
 tile's current (Run 017).
 
-7 Hand-off Views
+8 Hand-off Views
 ================
 
 The Makefile's default target, ``make`` or ``make views``, lays out both
-levels where their inputs have changed and collects the views of the
-engine into ``build/views/``, with a ``SHA256SUMS`` list. The views are
+levels of the three designs where their inputs have changed and collects
+the views of the engine into ``build/views/``, with a ``SHA256SUMS`` list.
+The views of the frozen design stand at the top of that folder, those of
+the kit update ECO under ``eco/`` and those of the functional ECO under
+``fix/``, each with the same names (``fix/cpart/cpart.gds`` and so on).
+The ``fix/`` views are the hand-off views of release 1.2. The views are
 listed in the following table.
 
 ==============  =====================================  ==================================================
@@ -342,12 +398,13 @@ by its Liberty view and holds no SRAM itself. A flat timing of the engine
 with the tiles' netlists must add that derate on ``fakeram_256x64``, as the
 tile's SDC does.
 
-8 Kit Update ECO
+9 Kit Update ECO
 ================
 
 The views of the kit update ECO stand under ``build/views/eco/``, with the
-same names. They are the views to integrate once the chip takes the kit
-update. The ECO keeps the outline, the pins and their order, the tile's
+same names. They are release 1.1's views after the kit update, and the
+functional ECO's views (section 10) replace them in release 1.2. The ECO
+keeps the outline, the pins and their order, the tile's
 SRAM placement and the top's floorplan, so its LEFs and pin order files
 equal the frozen ones and the ECO views can replace the frozen ones
 without a change to the chip's floorplan. Its SPEFs are extracted with the
@@ -384,3 +441,57 @@ cells for slew and 18 for setup, 10 of them to another threshold
 voltage, and added no buffer. The ECO's sign-off checks the outline, pins and
 placement against the frozen layout, and the pin order files of both
 designs are compared when the views are made (Run 022).
+
+10 Functional ECO
+=================
+
+The functional ECO makes release 1.2's changes (section 5) on the routed
+databases of the kit update ECO. Its views under ``build/views/fix/`` are
+the views to integrate for release 1.2. It changes the tile's unpacker,
+where the dictionary size is set, and the top's column input, registers
+and register port. Every cell of the kit update ECO that it does not
+remove keeps its name and place, and only the nets that it touches are
+routed again. Its repair is timed with the kit update's extraction, and
+it uses no banned cell. The method is described in section 13 of the
+Thornbill-CPART Engine Specification.
+
+The functional ECO is an all-layer ECO. It adds and removes standard
+cells as well as wires, so the base layers change with the metal layers,
+and the chip must take the GDS of both levels whole. What it changed at
+each level is given in the following table (Run 024).
+
+================================================  ============  ============
+Item                                              Tile          Top
+================================================  ============  ============
+New registers                                     1             2
+Cells added, new registers and repair buffers     83            49
+included
+Cells removed                                     32            15
+Cells of the kit update ECO resized by repair     10            3
+Nets routed again                                 179           102
+================================================  ============  ============
+
+Each new register is a scan flop in an existing chain of its own clock.
+It hangs on an existing leaf of its clock tree and is linked ahead of the
+nearest scan flop on that leaf. Each adds one flop to its chain and, as
+the scan flop has only a QN output, inverts the data of the chain from
+that point on. The chains that change are given in the following table
+(Run 024). Every other chain is as given in section 6.
+
+=========  ==========================  =========  =========  ==============
+Scan bit   New flop                    Flops,     Flops,     Inverting,
+                                       1.1        1.2        1.2
+=========  ==========================  =========  =========  ==============
+``4t+1``   ``u_unpack.load_end_q`` of  2,234      2,235      yes
+           tile ``t``
+33         ``u_col_in.in_page_q``      1,132      1,133      yes
+34         ``u_regs.frame_error_q``    1,132      1,133      yes
+=========  ==========================  =========  =========  ==============
+
+The engine then holds 79,510 scan flops, 8,938 in each tile and 8,006 in
+the top's own logic. Scan bits ``4t+1`` and ``4t+3`` of every tile
+invert, and so do bits 33, 34, 38 and 39. Test patterns must take the
+chains from the functional ECO's netlists. ``make checks-fix`` traces them with
+``scripts/scan_trace.py`` into ``build/checks_fix/tile/scan_chains.txt``
+and ``build/checks_fix/top/scan_chains.txt``, and shifts through every
+chain.

@@ -59,6 +59,8 @@ Tile module and level      ``cpart_tile``, ``designs/cpart_tile.json``,
                            ``signoff/cpart_tile.toml``
 ECO configurations         ``signoff/cpart_tile_eco.toml``,
                            ``signoff/cpart_eco.toml``
+Functional ECO             ``signoff/cpart_tile_fix.toml``,
+configurations             ``signoff/cpart_fix.toml``
 Tile instances             ``u_tile0`` to ``u_tile3`` (north row),
                            ``u_tile4`` to ``u_tile7`` (south row), each row
                            numbered west to east
@@ -137,7 +139,9 @@ tiles leave reset. The minimum lengths of both resets, and what each does
 alone and together, are given in section 5 of the Thornbill-CPART
 Interface Description. After a core reset, dispatch discards beats until
 a beat with ``col_first``, so the rest of an interrupted page never reaches
-a tile without its descriptor.
+a tile without its descriptor. In release 1.2 the page flag of the column
+input is also clear after the reset, so each of those beats sets
+``STATUS.frame_error`` as well (section 13).
 
 The core reset does not clear the ``clk`` side of the register port. A
 request taken there waits while ``rst_n`` is low and is performed on the
@@ -801,10 +805,211 @@ of its level and a ``[frozen]`` table with the tile's outline, pins and
 SRAM placement, and the top's floorplan. A project script checks that no
 banned instance is left at either level.
 
-13 Verification and Sign-Off
+13 Functional ECO
+=================
+
+Release 1.2 changes three behaviours that a host finds weak and adds a
+``REVISION`` register. It is made as a functional ECO on the routed
+databases of the kit update ECO of release 1.1 (section 12), which are the
+production layouts. The frozen design and the kit update ECO stay as
+released, with their RTL, scripts and final DEFs unchanged. The RTL change
+is ``eco/rtl.patch``, which make applies to a copy of ``rtl/`` in
+``build/fix/``, and the model and testbench changes that test the new
+behaviour are ``eco/tb.patch``, applied to a copy of ``tb/`` beside it.
+
+13.1 Changes
+------------
+
+The changes are given in the following table. What a host sees of each is
+given in sections 1.1, 2.3, 4 and 7 of the Thornbill-CPART Interface
+Description.
+
+=======================  ======================  ==============================  ================================
+Change                   Level and unit          Release 1.1                     Release 1.2
+=======================  ======================  ==============================  ================================
+Dictionary size after a  tile, ``cpart_unpack``  ``min(512, first + count)``,    ``min(512, first + n)``, with
+load page that ends                              taken at the page's first       ``n`` the entries that the page
+early                                            beat                            carried, taken once it ends
+``PAGE_COUNT``           top, ``cpart_col_in``   every accepted beat with        the accepted beats that start a
+                         and ``cpart_regs``      ``col_first``                   page
+Beat without             top, ``cpart_col_in``   accepted and discarded          accepted and discarded, and sets
+``col_first`` outside a  and ``cpart_regs``                                      ``STATUS.frame_error`` (bit 4,
+page                                                                             RW1C)
+``REVISION`` at 0x01C    top, ``cpart_regs``     not listed, reads 0             read only, reads 0x0000_0001
+=======================  ======================  ==============================  ================================
+
+The column input keeps a page flag (``in_page_q``), which an accepted beat
+with ``col_first`` sets and an accepted beat with ``col_last`` clears. The
+flag takes each beat one cycle late from the pin register, so that it
+stays off the pin paths, and the flag as the previous beat left it is
+rebuilt from it for the beat at the pins. ``page_event`` now marks only a
+beat that starts a page, and the new ``stray_beat`` pulse sets
+``frame_error_q`` in ``cpart_regs``. ``REVISION`` is a constant of the read
+multiplexer and needs no register.
+
+In the tile, the size register ``item_dict_size`` is still loaded from the
+descriptor at a load page's first beat. It is loaded again from the
+walker's index, which is ``min(512, first + n)``, when the page ends with
+entries still to come. The new register ``load_end_q`` marks the pop of
+the page's last beat, and the size takes effect from it rather than from
+the first beat. The enable of the clock gate ``u_item_size_gate`` gains
+the second load.
+
+13.2 Method
+-----------
+
+The ECO is a scripted stage on each level's kit update database. The tile
+goes first, and the top reads the views of the new tile, whose abstract
+and pin order must equal the kit update tile's byte for byte. The stage
+proceeds as follows:
+
+1. The patched RTL is synthesized with the frozen synthesis script and
+   constraints, the top with the views of the tile's functional ECO. This
+   netlist is the reference of the ECO.
+2. ``scripts/fix_patch.py`` simulates the reference and the kit update
+   ECO's final DEF with the same 65,536 random patterns, taken by name at
+   every input port, register output and macro output. The compare points
+   are the data inputs of registers, the enables of clock gates, the
+   inputs of macros and the output ports other than ``scan_out``. A point
+   whose values differ is changed, and so is every point of a register
+   that the layout lacks, which is a new register. The script stops if a
+   register would be removed, if the clock gates differ, or if a register
+   changes its clock gate.
+3. The fan-in cone of each changed point is copied from the reference back
+   to the registers, ports and macros that launch it. A net of the layout
+   that carries the same values as a net of the cone is reused, provided
+   no net of its own cone is nearly constant under the patterns. Otherwise
+   the reference's cell is copied. The changed points are then connected
+   to the copied cones.
+4. Cells of the layout that lose their last load to these connections are
+   removed, and so on back through their fan-in. Cells that had no load
+   before the ECO stay.
+5. Each new register becomes the scan twin of its synthesized flop
+   (``SDFHx1_ASAP7_75t_L`` for ``DFFHQNx1_ASAP7_75t_L``). It hangs on the
+   existing leaf net of its clock gate, or of its clock port, nearest to
+   it, and is linked into the chain ahead of the nearest scan flop on that
+   leaf, taking that flop's scan input and scan enable.
+6. ``flow/fix/fix_eco.tcl`` removes the fillers and applies the patch to a
+   copy of the kit update database. Synthesis maps to the full kit, so
+   every banned master among the copied cells is mapped through the kit
+   update's cell map (section 12). New cells start at the mean position of
+   the cells that they connect to and are legalized into free sites near
+   them, with every cell of the start database locked where it stands.
+7. Timing is repaired on the start database's wires, extracted with the
+   kit update's rules. Only the touched cones are free. They hold the
+   cells and nets from each connected pin back to the registers, ports and
+   macros that launch it, and the changed nets. Every other cell and net
+   is held. Setup is repaired with a margin of 5 ps at ``SS``. The top's
+   repair also keeps 15% of slew and 10% of capacitance in hand, because
+   sign-off read the slew of a few long port nets up to 9% above the
+   flow's extraction.
+8. Nets whose pins changed, and the nets of new or moved cells, lose their
+   wires and are routed again. Every other wire of the start database
+   stays.
+9. The fillers are placed again. The stage fails if a banned instance is
+   left, or if a new cell other than a new register lacks the prefix
+   below. The stock finishing steps then write the final database, the
+   netlist, the SPEF with the kit update's rules and the GDS.
+
+The ECO's combinational cells and the buffers of its repair carry the
+prefix ``fix12_``, which matches no cell of the kit update databases.
+``scripts/fix_patch.py`` and ``scripts/fix_frozen.py`` stop if it does.
+New registers keep the names that the patched synthesis gives them (for
+example ``u_unpack.load_end_q$_SDFF_PP0_``), so that the equivalence proof
+pairs them with the reference by name and the ``[frozen]`` table can tell
+them from cells of the start database.
+
+The new and changed registers are given in the following table, from the
+patch reports of Run 024. ``read_hold_q`` holds the read data on the
+``clk`` side of the register port, and its bits 0 and 4 carry
+``REVISION`` and ``STATUS`` bit 4.
+
+=====  ==================================  ================================================
+Level  New registers                       Changed next state or gate enable
+=====  ==================================  ================================================
+Tile   ``u_unpack.load_end_q``             ``u_unpack.item_dict_size[9:0]``,
+                                           ``u_unpack.item_size``, the enable of
+                                           ``u_unpack.u_item_size_gate``
+Top    ``u_col_in.in_page_q``,             ``u_col_in.page_event``,
+       ``u_regs.frame_error_q``            ``u_reg_port.read_hold_q[0]`` and ``[4]``
+=====  ==================================  ================================================
+
+The ECO places new cells and removes others, so it changes the base layers
+as well as the metal layers. It is an all-layer ECO, and the GDS of both
+levels changes whole. No banned cell of the kit update is used.
+
+13.3 Proof
+----------
+
+The tile's ECO netlist is proved equivalent to the patched RTL by the
+equivalence checker, with ``scan_out`` left out and ``scan_en`` held at
+0. The same proof against the unpatched RTL must fail, which shows that it
+sees the change. The top's ECO netlist is proved equivalent to the patched
+synthesis, register by register, with the tiles compared at their pins.
+Both proofs against the patched design passed (Run 024).
+
+Each level has its own sign-off configuration, ``signoff/cpart_tile_fix.toml``
+and ``signoff/cpart_fix.toml``. Each includes its level's locked limits,
+reads the patched RTL and testbench from ``build/fix/`` through
+``designs/cpart_tile_fix.json`` and ``designs/cpart_fix.json``, and takes
+the kit update's extraction rules at every corner. Its ``[frozen]`` table
+(``signoff/cpart_tile_fix_frozen.toml``, ``signoff/cpart_fix_frozen.toml``)
+starts from the kit update ECO's final DEF and keeps ports, pins, pin
+order, outline and placement. It excepts only the start cells that the
+ECO removed, and any that its repair resized and moved. Cells resized in
+place, the ECO's own cells and the fillers are no change to the
+placement check. ``scripts/fix_frozen.py`` writes the table from the start
+and final DEFs, and make fails when the committed copy differs from the
+built one. The script stops if a start cell other than a filler or a cell
+of the patch is removed or moved, or if a new cell other than a new
+register lacks the prefix.
+
+13.4 Cells Added, Removed and Resized
+-------------------------------------
+
+The figures of the ECO at each level are given in the following table
+(Run 024). They come from the patch report, the report of the ``[frozen]``
+table and the log of each level's ECO stage, and count logic cells only,
+since the fillers are removed and placed again.
+
+=========================================  ====================  ========================
+Item                                       Tile                  Top
+=========================================  ====================  ========================
+Compare points                             9,899                 11,237
+Changed compare points                     13                    5
+New registers                              1                     2
+Cells copied from the patched synthesis    78                    29
+Nets of the layout reused                  67                    33
+Banned cells among the copied cells        57                    22
+Swapped in place, rebuilt as two cells     55, 2                 20, 2
+Buffers added by repair                    2 (hold)              16 (9 slew and
+                                                                 capacitance, 6 setup,
+                                                                 1 hold)
+Cells added in all                         83                    49
+Cells removed                              32                    15
+Start cells resized by repair              10                    3
+Start cells moved                          0                     0
+Nets routed again                          179                   102
+``[frozen]`` exceptions                    32                    15
+Worst setup slack, before and after        6.00 and 5.73 ps      5.69 and 5.69 ps
+Worst hold slack, before and after         11.17 and 11.17 ps    9.20 and 9.20 ps
+=========================================  ====================  ========================
+
+The slacks are the ECO stage's own, on the start database's extracted
+wires with estimates for the changed nets. Before repair the copied cones
+of the tile missed setup by 170.7 ps at ``item_dict_size[3]``, and 23
+resizes closed them, 17 of them to another threshold voltage. The top's
+three setup misses, at most 9.5 ps, took 6 buffers and 6 resizes. The
+top's removed cells include four hold buffers and three buffers of the kit
+update's repair that stood in the old logic. On the extracted final
+layout, the tile's stage report gives 5.8 ps of setup and 11.2 ps of hold
+slack with 25,235 standard cells. The top's final report gives a worst
+negative slack of 0 for setup and hold, and no cell count.
+
+14 Verification and Sign-Off
 ============================
 
-13.1 Model and Testbench
+14.1 Model and Testbench
 ------------------------
 
 The reference model (``cpart_model_pkg``) follows the Thornbill-CPART
@@ -831,16 +1036,25 @@ Run                 Case
                     Prints ``FIGURE values_per_cycle`` and fails below 7.6
 ``backpressure``    every value in one partition with ``line_ready`` low for long
                     stretches, a flush followed at once by data with
-                    ``line_ready`` low, and ``line_ready`` toggling in four patterns
+                    ``line_ready`` low, ``line_ready`` toggling in four patterns,
+                    and ``PAGE_COUNT`` and ``BEAT_COUNT`` read while whole pages
+                    wait behind a stopped line port
 ``dictionary``      code pages queued ahead of reloads of every size and
-                    position, up to and past index 511
+                    position, up to and past index 511, and one-beat load pages
+                    back to back, which must be taken at one page per two cycles
 ``registers``       every register, and seed and field writes in mid-traffic
 ``core_reset``      ``rst_n`` at its minimum length in each beat of a page, with
                     the source continuing the page, and accesses right after
 ``port_reset``      ``reg_rst_n`` at its minimum length in each phase of a
-                    transfer during column traffic, and a read right after
+                    transfer during column traffic, a read right after, and a
+                    ``BEAT_COUNT`` clear held through ``reg_rst_n`` under traffic
 ``resets``          both resets at their minimum lengths after random traffic,
                     alone and together, in each ``clk`` cycle of a transfer
+``reset_edges``     ``rst_n`` of 16 to 80 edges after random traffic, with a
+                    read or write raised inside the reset, in the first
+                    ``reg_clk`` cycle after it, or after a ``reg_rst_n`` that
+                    starts with it. An access that waits out the reset must be
+                    performed at edge L + 3 to L + 5
 ``errors``          short and long counts, reserved kinds, codes past the
                     dictionary size, each followed by normal traffic
 ``long_pages``      data pages of 11 to 64 beats among normal pages
@@ -855,16 +1069,60 @@ limit holds at 7.6 or more. The RTL also carries assertions, among them
 that no line read meets a word still waiting to be written, that no word
 is written into an unread line and that no tile FIFO overflows.
 
-13.2 Sign-Off
+The testbench holds only checks whose outcome is the same in both
+releases, so that the frozen design and the kit update ECO run it
+unchanged. Every run checks that ``col_ready`` rises at exactly edge
+L + 3 after each core reset. The counter reads behind a stopped line port,
+the rate of one-beat load pages and the clear held through ``reg_rst_n``
+were added for the mutants that survived in release 1.1.
+
+The checks of release 1.2's behaviour (section 13) are in the testbench
+patch in ``eco/``. Each runs behind the run of the same theme, so that the
+patched testbench has the same runs. They are given in the following
+table.
+
+==================  ================================================================
+Run                 Checks added by the patch
+==================  ================================================================
+``dictionary``      15 load pages, 12 of which end before their count, each with
+                    codes around the carried and the counted size queued ahead
+                    of the load and sent behind it
+``errors``          pages with a second ``col_first`` on beat 1, 2 or 3 and
+                    one-beat pages of every kind against ``PAGE_COUNT``, beats
+                    outside a page between pages, with ``col_last`` and around
+                    flushes, and a beat outside a page at the edge of a write that
+                    clears ``frame_error``, which must leave it set
+``core_reset``      a core reset inside a page whose source then finishes it, so
+                    that the discarded beats set ``frame_error``, and
+                    ``REVISION`` after a register port reset
+``backpressure``    ``PAGE_COUNT`` and ``BEAT_COUNT`` while pages wait in
+                    dispatch and the tiles behind a stopped line port, each read
+                    within the counts at its request and its acknowledge
+``registers``       ``REVISION`` at 0x01C to 0x01F after reset and after writes,
+                    which it ignores
+==================  ================================================================
+
+The patch also changes the existing checks that the new behaviour calls
+for. The model counts ``PAGE_COUNT`` from its own page flag and sets the
+size of a load page from the entries that it carried, the ``STATUS``
+checks cover bit 4, the ``errors`` run raises and clears ``frame_error``
+with the other flags, and the check of unlisted addresses reads 0x024
+instead of 0x01C.
+
+14.2 Sign-Off
 -------------
 
-The ``signoff`` command, configured in ``signoff/`` for the tile and the
-top, judges the testbench on RTL and netlists, coverage and mutants,
-equivalence, clock-domain crossings, timing in both modes at ``SS`` and
-``FF`` with extracted parasitics, electrical limits, placement, routing,
-antennas, the power grid, static IR drop, DRC and LVS. The tile runs
-first and the top reads its views. The project's own checks cover the
-items in the following table, which the command does not measure.
+The ``signoff`` command judges the testbench on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in both
+modes at ``SS`` and ``FF`` with extracted parasitics, electrical limits,
+placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
+It is configured in ``signoff/`` for each level of the three designs, in
+six configurations: ``cpart_tile`` and ``cpart`` for the frozen design,
+``cpart_tile_eco`` and ``cpart_eco`` for the kit update ECO, and
+``cpart_tile_fix`` and ``cpart_fix`` for the functional ECO. In each
+design the tile runs first and the top reads its views. The project's own
+checks cover the items in the following table, which the command does not
+measure.
 
 ===================  ============================  ==================================
 Item                 Check                         Script
@@ -878,8 +1136,10 @@ Kit update           banned list, map and RC       ``scripts/kit_update.py``
                      derived and checked           (``make kit-check``)
 Kit update           no banned instance at either  ``scripts/banned_cells.py``
                      level after the ECO           (``make check-banned``)
-Scan                 shift simulation through      ``make check-scan-tile``,
-                     every chain                   ``make check-scan-top``
+Scan                 chains traced through the     ``scripts/scan_trace.py``,
+                     layout netlist, and a shift   ``make check-scan-tile``,
+                     simulation through every      ``make check-scan-top``
+                     chain
 Reset                four-state run, no control    ``make check-xprop``
                      output unknown after reset
 Flat timing          both levels' netlists and     ``scripts/flat_timing.tcl``
@@ -890,13 +1150,22 @@ IR share             each level's drop against     ``scripts/ir_share.py``
                      its share, the sum 3%         (``make check-targets``)
 ===================  ============================  ==================================
 
-``make checks`` runs them on the frozen layouts and ``make checks-eco`` on
-the ECO's.
+``make checks`` runs them on the frozen layouts, ``make checks-eco`` on the
+kit update ECO's and ``make checks-fix`` on the functional ECO's.
+``make checks-fix`` reads the patched RTL and its synthesis for the
+four-state run and the functional ECO's DEFs for the banned-cell check.
+Its scan chains are traced from the ECO's own layout netlists, so that
+the shift simulation takes the chain lengths and polarity that the ECO
+left.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
-levels, the flow through global placement of both levels, the
-equivalence of the placed tile's netlist with the RTL, ``signoff run
---early`` on each level and the floorplan checks.
-The full build to GDS of both levels and both ECOs, with the whole
-sign-off and the checks above, runs outside CI. A target that is not met
-yet is listed with its figure in ``signoff/pending``.
+levels on the main testbench, and ``--only lock,design,bench`` of
+``cpart_fix`` and ``cpart_tile_fix`` on the patched RTL and testbench
+(``make bench-fix-top``, ``make bench-fix-tile``). The mutants of the
+patched design run with the whole sign-off. CI also runs the flow through
+global placement of both levels, the equivalence of the placed tile's
+netlist with the RTL, ``signoff run --early`` on each level and the
+floorplan checks. The full build to GDS of both levels of all three
+designs, with the whole sign-off and the checks above, runs outside CI. A
+target that is not met yet is listed with its figure in
+``signoff/pending``.

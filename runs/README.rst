@@ -40,6 +40,7 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 021   Hold buffer recovery               final layout      +29.2      0         +8.5       \-             \-     23,917 and 33,461 cells
 022   Clean make signoff, release 1.1    sign-off          +7.6       0         +5.6       \-             0      224,797 engine cells
 023   Cause of the tile's setup loss     slack reports     +19.2      0         +5.6       \-             \-     input328 sized down
+024   Functional ECO of both levels      partial sign-off  \-         \-        \-         \-             0      +83/-32 and +49/-15 cells
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
