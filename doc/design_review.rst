@@ -235,8 +235,9 @@ records in ``runs/``, not here.
        a register map. The ECO's combinational cells and repair buffers
        carry its prefix.
      - sign-off equivalence and frozen checks of ``cpart_tile_fix`` and
-       ``cpart_fix``, and the equivalence proof of the ECO netlists against
-       the patched RTL (Run 024)
+       ``cpart_fix``, and the equivalence proofs of the tile's ECO netlist
+       against the patched RTL and of the top's against the patched
+       synthesis (Runs 024 and 025)
    * - E4
      - With ``line_ready`` low, data page P0 waits in the head register of
        dispatch while the first beat of P1 is accepted at the column port.

@@ -41,13 +41,14 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 022   Clean make signoff, release 1.1    sign-off          +7.6       0         +5.6       \-             0      224,797 engine cells
 023   Cause of the tile's setup loss     slack reports     +19.2      0         +5.6       \-             \-     input328 sized down
 024   Functional ECO of both levels      partial sign-off  \-         \-        \-         \-             0      +83/-32 and +49/-15 cells
+025   Clean make signoff, release 1.2    sign-off          +7.6       0         +5.6       \-             0      six configurations PASS
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 015, 019 and 022 give the sign-off command's figures, from the whole runs
+Runs 010 to 015, 019, 022 and 025 give the sign-off command's figures, from the whole runs
 on the layouts of Runs 007 and 008 and their later passes. Runs 020
 and 023 measured released layouts and changed nothing, and Run 021's slack
 is that of the top's partial sign-off runs (slack, electrical,

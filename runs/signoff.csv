@@ -29,6 +29,21 @@ cpart_eco,setup_slack_ns,0.018296
 cpart_eco,synth_cells,21106
 cpart_eco,timed_endpoints,38536
 cpart_eco,wire_length_um,809027
+cpart_fix,bench_values_per_cycle,7.92
+cpart_fix,bench_wide_values_per_cycle,7.75
+cpart_fix,cell_area_um2,4927.7
+cpart_fix,core_area_um2,154430
+cpart_fix,die_area_um2,154914
+cpart_fix,excepted_endpoints,308
+cpart_fix,exceptions,18
+cpart_fix,hold_slack_ns,0.006936
+cpart_fix,max_delays_ns,10.909
+cpart_fix,period_ns,0.909
+cpart_fix,power_mw,262.321
+cpart_fix,setup_slack_ns,0.018272
+cpart_fix,synth_cells,21145
+cpart_fix,timed_endpoints,38544
+cpart_fix,wire_length_um,811238
 cpart_tile,bench_values_per_cycle,7.92
 cpart_tile,bench_wide_values_per_cycle,7.75
 cpart_tile,cell_area_um2,4621.67
@@ -57,3 +72,17 @@ cpart_tile_eco,setup_slack_ns,0.00755
 cpart_tile_eco,synth_cells,19975
 cpart_tile_eco,timed_endpoints,37678
 cpart_tile_eco,wire_length_um,173941
+cpart_tile_fix,bench_values_per_cycle,7.92
+cpart_tile_fix,bench_wide_values_per_cycle,7.75
+cpart_tile_fix,cell_area_um2,4746.39
+cpart_tile_fix,core_area_um2,13040.8
+cpart_tile_fix,die_area_um2,13709.5
+cpart_tile_fix,excepted_endpoints,0
+cpart_tile_fix,exceptions,2
+cpart_tile_fix,hold_slack_ns,0.0104
+cpart_tile_fix,period_ns,0.909
+cpart_tile_fix,power_mw,30.3947
+cpart_tile_fix,setup_slack_ns,0.008804
+cpart_tile_fix,synth_cells,19931
+cpart_tile_fix,timed_endpoints,37682
+cpart_tile_fix,wire_length_um,174643
