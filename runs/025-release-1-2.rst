@@ -49,6 +49,12 @@ The final DEFs of release 1.1 were rebuilt unchanged: sha256
 The functional ECO's are ``c893d135b5cb`` (tile) and ``a045a8594e78``
 (top), those of Run 024.
 
+At commit ``b538534``, which adds the documents and this record,
+``make signoff`` was called again in the same clone. It reused every
+stage and all six runs by the content of their inputs, made no run, ran
+the own checks of the three designs again, all passing, and ended with
+exit status 0 after 98 s.
+
 While the sign-off ran, CI ran in a clean clone at ``48dab92`` with an
 empty ``HOME`` and passed 15 of 15 steps in 19.5 minutes (1,171 s). Its
 longest lane was the top's bench (994 s) followed by the bench of the

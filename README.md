@@ -121,7 +121,8 @@ when its chain of hold buffers ends on one.
 Each release is named by its commit; the repository holds no tag.
 Release 1.2's commit, `20f5156`, is the one at which the clean `make
 signoff` of Run 025 was made from an empty `build/`. The commits after it
-change documents and records only, none of the sign-off's inputs.
+change documents and records only, none of the sign-off's inputs, and a
+call of `make signoff` at `b538534` reused all six runs by content.
 Release 1.2's figures are those of Run 025, recorded in
 `runs/025-release-1-2.rst`, and its functional ECO is recorded in Run 024.
 The same run rebuilt release 1.1's four layouts byte for byte. Releases
