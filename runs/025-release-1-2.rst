@@ -100,9 +100,11 @@ The tile's control mutants are all caught now that the ``dictionary``
 run checks the load rate, which catches mutant 97. The top's mutants 15,
 22 and 106 survive at every design. The frozen top's port-register skew
 reads 10.2 ps against Run 022's 9.9 ps, and its synthesized cell count
-21,106 against 21,143, at the same final DEF (``dd25303397d8``); the
-cause of these two differences in the sign-off command's figures was not
-looked into. The functional ECO adds 0.017 mW to a tile and 0.13 mW to
+21,106 against 21,143, at the same final DEF (``dd25303397d8``). Run 026
+found both earlier figures to be misquoted in the release 1.1 table
+(21,143 is release 1.0's count, and 9.9 ps the ``SS`` item where the
+figure is the worst corner, ``FF``); the layout and its reference
+netlist agree. The functional ECO adds 0.017 mW to a tile and 0.13 mW to
 the top with its tiles. Its tile's clock slew at ``TT`` rose by 4.6 ps, to 29.7 ps
 against the 60 ps limit; which clock net carries it was not looked into.
 
