@@ -28,8 +28,8 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
                 $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
               $(NLDM)/fakeram_256x64.lib
 
-.PHONY: synth synth-tile synth-top synth-tile-trial fix-sources synth-tile-fix synth-top-fix equiv-tile kit-update kit-check \
-        vt-report cell-report bench bench-top bench-tile bench-fix bench-fix-top bench-fix-tile early early-tile early-top ci \
+.PHONY: synth synth-tile synth-top synth-tile-trial fix-sources synth-tile-fix synth-top-fix metal-sources synth-top-metal equiv-tile kit-update kit-check \
+        vt-report cell-report bench bench-top bench-tile bench-fix bench-fix-top bench-fix-tile bench-metal-top early early-tile early-top ci \
         early-tile-placed early-top-placed signoff \
         equiv-tile-placed FORCE
 
@@ -151,6 +151,47 @@ $(TOP_FIX_DIR)/synth.v: $(TOP_FIX_DIR)/synth.stamp
 
 synth-top-fix: $(TOP_FIX_DIR)/synth.v
 
+# ------------------------ metal-only ECO --------------------------
+
+# Release 1.3 applies a second pair of patches after release 1.2's, to
+# copies of the sources. Only the top changes.
+METAL_SRC     := $(BUILD)/metal
+METAL_RTL     := $(addprefix $(METAL_SRC)/,$(RTL))
+METAL_PATCHES := eco/rtl_metal.patch eco/tb_metal.patch
+
+$(METAL_SRC)/sources.stamp: FORCE
+	$(call stamp,$(RTL) $(sort $(wildcard tb/*)) $(FIX_PATCHES) $(METAL_PATCHES),)
+
+$(METAL_SRC)/patched: $(METAL_SRC)/sources.stamp
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $@
+	mkdir -p $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	cp $(RTL) $(METAL_SRC)/rtl/
+	cp tb/* $(METAL_SRC)/tb/
+	for patch in $(FIX_PATCHES) $(METAL_PATCHES); do \
+	    patch -s -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+metal-sources: $(METAL_SRC)/patched
+
+# Synthesis of the twice-patched RTL on the tile's spare base views, the
+# reference of the metal-only ECO and of its proof
+TOP_METAL_DIR       := $(BUILD)/cpart_metal
+TILE_SPARE_LIB      ?= $(BUILD)/cpart_tile_spare/abstract/cpart_tile_SS.lib
+TILE_SPARE_LEF      ?= $(BUILD)/cpart_tile_spare/abstract/cpart_tile.lef
+TOP_METAL_TILE_VIEWS = $(wildcard $(TILE_SPARE_LIB) $(TILE_SPARE_LEF))
+
+$(TOP_METAL_DIR)/synth.stamp: FORCE $(METAL_SRC)/patched
+	$(call stamp,$(METAL_RTL) constraints/cpart_func.sdc $(SYNTH_SCRIPT) $(DONT_USE) tools/tools.mk $(TOP_METAL_TILE_VIEWS),$(SYNTH_VERSION) $(TOP_METAL_TILE_VIEWS))
+
+$(TOP_METAL_DIR)/synth.v: $(TOP_METAL_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/synth_reports $@
+	$(call synth_run,cpart,$(@D),tile_lib=$(TILE_SPARE_LIB) tile_lef=$(TILE_SPARE_LEF) rtl=$(METAL_SRC)/rtl) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_share.py $@ > $(@D)/synth_reports/vt_share.txt
+
+synth-top-metal: $(TOP_METAL_DIR)/synth.v
+
 # -------------------------- equivalence ---------------------------
 
 # The proof runs in the real folder behind build/, with its inputs one
@@ -251,6 +292,11 @@ bench-fix-top: $(FIX_SRC)/patched
 bench-fix-tile: $(FIX_SRC)/patched
 	signoff run signoff/cpart_tile_fix.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-fix-tile
 
+# The bench of the metal-only ECO, on the twice-patched top. It contains
+# every check of the release 1.2 bench.
+bench-metal-top: $(METAL_SRC)/patched
+	signoff run signoff/cpart_metal.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-metal-top
+
 # ------------------------- early sign-off -------------------------
 
 # Constraints of each level against its limits, on the synthesized
@@ -285,11 +331,13 @@ early-top: $(TOP_EARLY_DESIGN)
 # later step, after its placed checks have run.
 CI_LAYOUT_STEPS := tile-place-checks kit-check+early-tile-placed tile-check tile-whatif equiv-tile-placed \
                    tile-abstract vt-report top-place-checks top-check early-top-placed
-CI_STEPS        := bench-top bench-fix-top bench-tile bench-fix-tile $(subst +, ,$(CI_LAYOUT_STEPS))
+CI_STEPS        := bench-top bench-metal-top bench-tile bench-fix-tile $(subst +, ,$(CI_LAYOUT_STEPS))
 CI_DIR          := $(BUILD)/ci
 
 # Jobs of each bench lane on 15 cores, beside a layout lane that runs
-# mostly on one to four. The top's mutants take the longest.
+# mostly on one to four. The top's mutants take the longest. The top's
+# lane runs the bench of the twice-patched sources, which holds every
+# check of release 1.2's, in place of that bench.
 CI_TOP_JOBS     ?= 7
 CI_TILE_JOBS    ?= 4
 
@@ -315,7 +363,7 @@ endef
 .PHONY: ci ci-lane-bench-top ci-lane-bench-tile ci-lane-layout
 
 ci-lane-bench-top:
-	$(call ci_lane,bench-top bench-fix-top,BENCH_JOBS=$(CI_TOP_JOBS))
+	$(call ci_lane,bench-top bench-metal-top,BENCH_JOBS=$(CI_TOP_JOBS))
 
 ci-lane-bench-tile:
 	$(call ci_lane,bench-tile bench-fix-tile,BENCH_JOBS=$(CI_TILE_JOBS))
@@ -345,18 +393,21 @@ ci:
 -include flow/eco/top.mk
 -include flow/fix/tile.mk
 -include flow/fix/top.mk
+-include flow/spare/tile.mk
+-include flow/spare/top.mk
+-include flow/metal/top.mk
 -include scripts/checks.mk
 -include flow/views.mk
 -include flow/reports.mk
 
 # ---------------------------- sign-off ----------------------------
 
-# Every level from its sources to GDS, the kit update ECO and the
-# functional ECO of both levels, the whole sign-off of each and the
-# project's own checks on all three designs. The frozen, kit update and
-# functional ECO chains run side by side, five threads a run, the tile
-# ahead of the top in each, as the top's levels check reads the tile's
-# run. Every run is made, each writes build/signoff/NAME/, and the
+# Every level from its sources to GDS, the kit update ECO, the
+# functional ECO and the spare base of both levels, the metal-only ECO
+# of the top, the whole sign-off of each and the project's own checks on
+# all five designs. The frozen, kit update, functional ECO and spare
+# chains run side by side, five threads a run, the tile ahead of the top
+# in each, as the top's levels check reads the tile's run. Every run is made, each writes build/signoff/NAME/, and the
 # target fails if any of them failed.
 #
 # A whole run is made again only when the content of what it reads has
@@ -370,7 +421,8 @@ ci:
 SIGNOFF_JOBS    ?= 5
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
-SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco cpart_tile_fix cpart_fix
+SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco cpart_tile_fix cpart_fix \
+                   cpart_tile_spare cpart_spare cpart_metal
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_STAMPS  := $(BUILD)/signoff_inputs
 SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.json signoff/*.limits.toml \
@@ -380,10 +432,15 @@ SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.jso
 SIGNOFF_TILE_cpart     := cpart_tile
 SIGNOFF_TILE_cpart_eco := cpart_tile_eco
 SIGNOFF_TILE_cpart_fix := cpart_tile_fix
+SIGNOFF_TILE_cpart_spare := cpart_tile_spare
+SIGNOFF_TILE_cpart_metal := cpart_tile_spare
 
 # The functional ECO's runs read the patched copies, made from the patches
 SIGNOFF_EXTRA_cpart_tile_fix := $(FIX_PATCHES)
 SIGNOFF_EXTRA_cpart_fix      := $(FIX_PATCHES)
+SIGNOFF_EXTRA_cpart_tile_spare := $(FIX_PATCHES)
+SIGNOFF_EXTRA_cpart_spare    := $(FIX_PATCHES)
+SIGNOFF_EXTRA_cpart_metal    := $(FIX_PATCHES) $(METAL_PATCHES)
 
 # Built files named in a configuration
 signoff_built = $(sort $(shell sed -n 's/.*"\(build\/[^"]*\)".*/\1/p' signoff/$(1).toml))
@@ -413,11 +470,13 @@ endef
 
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
-# The runs of each chain, on layouts already built
-.PHONY: signoff-frozen signoff-eco signoff-fix
+# The runs of each chain, on layouts already built. The spare base and
+# the metal-only ECO share the tile's spare base, whose run goes first.
+.PHONY: signoff-frozen signoff-eco signoff-fix signoff-spare
 signoff-frozen: $(SIGNOFF_STAMPS)/cpart/verdict.txt
 signoff-eco: $(SIGNOFF_STAMPS)/cpart_eco/verdict.txt
 signoff-fix: $(SIGNOFF_STAMPS)/cpart_fix/verdict.txt
+signoff-spare: $(SIGNOFF_STAMPS)/cpart_spare/verdict.txt $(SIGNOFF_STAMPS)/cpart_metal/verdict.txt
 
 # Layouts first, in one chain, so that no two chains build the same
 # stage at once; then the runs of the three chains side by side.
@@ -428,8 +487,11 @@ signoff:
 	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
 	$(MAKE) --no-print-directory fix-sources synth-tile-fix tile-fix tile-fix-abstract tile-fix-equiv
 	$(MAKE) --no-print-directory synth-top-fix top-fix-final top-fix-sources top-fix-abstract top-fix-equiv
+	$(MAKE) --no-print-directory tile-spare tile-spare-abstract top-spare spare-report
+	$(MAKE) --no-print-directory metal-sources synth-top-metal top-metal top-metal-sources top-metal-equiv \
+	    release13-floorplan
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 signoff-frozen signoff-eco signoff-fix || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-frozen signoff-eco signoff-fix signoff-spare || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config:"; cat $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || echo "no verdict"; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || status=1; \
@@ -437,4 +499,6 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory checks-fix || status=1; \
+	$(MAKE) --no-print-directory checks-spare || status=1; \
+	$(MAKE) --no-print-directory checks-metal || status=1; \
 	test $$status -eq 0

@@ -38,7 +38,7 @@ top-abstract: $(TOP_ABSTRACT)/cpart.lef
 # layouts only and never start a layout stage, so their targets can run
 # beside the layout. A missing input fails.
 HANDOFF         ?= $(BUILD)/handoff
-HANDOFF_DESIGNS ?= frozen eco fix
+HANDOFF_DESIGNS ?= frozen eco fix spare metal
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES   := func shift
 
@@ -55,6 +55,14 @@ handoff_results_fix_cpart_tile    := $(BUILD)/cpart_tile_fix
 handoff_results_fix_cpart         := $(BUILD)/cpart_fix
 handoff_tile_fix                  := $(BUILD)/cpart_tile_fix/abstract
 handoff_top_def_fix               := $(BUILD)/cpart_fix/6_final.def
+handoff_results_spare_cpart_tile  := $(BUILD)/cpart_tile_spare
+handoff_results_spare_cpart       := $(BUILD)/cpart_spare
+handoff_tile_spare                := $(BUILD)/cpart_tile_spare/abstract
+handoff_top_def_spare             := $(BUILD)/cpart_spare/6_final.def
+handoff_results_metal_cpart_tile  := $(BUILD)/cpart_tile_spare
+handoff_results_metal_cpart       := $(BUILD)/cpart_metal
+handoff_tile_metal                := $(BUILD)/cpart_tile_spare/abstract
+handoff_top_def_metal             := $(BUILD)/cpart_metal/6_final.def
 
 # Liberty of one corner: corner, flavours
 handoff_cells = $(foreach vt,$(2), \
@@ -111,7 +119,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco fix,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
+$(foreach design,frozen eco fix spare metal,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
     $(eval $(call handoff_sdc_rule,$(design),$(level),$(mode))))))
 
 HANDOFF_SDCS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,cpart_tile cpart, \
@@ -130,7 +138,7 @@ $(HANDOFF)/$(1)/cpart/cpart_pin_order.txt: $(HANDOFF)/$(1)/cpart/pin_order.stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco fix,$(eval $(call handoff_pin_rule,$(design))))
+$(foreach design,frozen eco fix spare metal,$(eval $(call handoff_pin_rule,$(design))))
 
 # Both ECOs keep every pin of both levels in place, so their pin orders
 # must equal the frozen ones. The comparison runs every time, on the
@@ -157,16 +165,17 @@ handoff: handoff-pin-order handoff-sdc
 
 # Each level: GDS, LEF, Liberty by corner, routed netlist, SPEF, SDC by
 # mode and the pin order, for the frozen design, under eco/ for its kit
-# update ECO and under fix/ for the functional ECO of release 1.2, which
-# is the design handed off for the chip. Both ECOs' SPEFs come from the
-# kit update's rules. The kit has one set of extraction rules, so one
-# SPEF serves every corner. The hand-off files are made once every
-# layout is in place.
+# update ECO, under fix/ for the functional ECO of release 1.2, under
+# spare/ for the spare bases of release 1.3, and under metal/ for the
+# design handed off for the chip, the metal-only ECO at the top with the
+# tile's spare base. Every ECO's SPEFs come from the kit update's rules.
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner. The hand-off files are made once every layout is in place.
 views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstract top-eco-abstract \
-       tile-fix-abstract top-fix-abstract
-	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco fix"
+       tile-fix-abstract top-fix-abstract tile-spare-abstract top-spare-abstract top-metal-abstract
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco fix spare metal"
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart \
-	    $(foreach design,eco fix,$(VIEWS)/$(design)/cpart_tile $(VIEWS)/$(design)/cpart)
+	    $(foreach design,eco fix spare metal,$(VIEWS)/$(design)/cpart_tile $(VIEWS)/$(design)/cpart)
 	cp $(TILE_OUT)/6_final.gds $(VIEWS)/cpart_tile/cpart_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/cpart_tile/cpart_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/cpart_tile/cpart_tile.spef
@@ -179,9 +188,10 @@ views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstra
 	cp $(TOP_ABSTRACT)/cpart.lef $(foreach c,$(VIEW_CORNERS),$(TOP_ABSTRACT)/cpart_$(c).lib) $(VIEWS)/cpart/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/frozen/cpart/cpart_$(mode).sdc) \
 	    $(HANDOFF)/frozen/cpart/cpart_pin_order.txt $(VIEWS)/cpart/
-	for design in eco fix; do \
+	for design in eco fix spare metal; do \
 	    for level in cpart_tile cpart; do \
 	        from=$(BUILD)/$${level}_$$design; to=$(VIEWS)/$$design/$$level; \
+	        test $$design/$$level != metal/cpart_tile || from=$(BUILD)/cpart_tile_spare; \
 	        cp $$from/6_final.gds $$to/$$level.gds && cp $$from/6_final.v $$to/$$level.v && \
 	        cp $$from/6_final.spef $$to/$$level.spef && cp $$from/abstract/* $$to/ || exit 1; \
 	        cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$$design/$$level/$${level}_$(mode).sdc) $$to/ || exit 1; \

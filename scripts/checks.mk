@@ -3,7 +3,7 @@
 # Project checks beside the sign-off command
 # ------------------------------------------------------------------
 
-.PHONY: checks checks-eco checks-fix check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
+.PHONY: checks checks-eco checks-fix checks-spare checks-metal check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -298,3 +298,33 @@ checks-fix: $(FIX_SRC)/patched
 	    CHECK_TILE_SIGNOFF=$(FIX_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(FIX_TOP_SIGNOFF) \
 	    XPROP_RTL="$(FIX_RTL)" XPROP_NETLISTS="$(TILE_FIX_DIR)/synth.v $(TOP_FIX_DIR)/synth.v" \
 	    CHECK_BANNED="$(BUILD)/cpart_tile_fix/6_final.def $(BUILD)/cpart_fix/6_final.def"
+
+# The same checks on the spare bases of release 1.3, on release 1.2's
+# patched sources, with the kit update's extraction. Spare flops are in
+# no chain, so the traced chains equal the functional ECO's.
+SPARE_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile_spare/report.json
+SPARE_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart_spare/report.json
+
+checks-spare: $(FIX_SRC)/patched
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_spare \
+	    CHECK_TILE_DEF=$(BUILD)/cpart_tile_spare/6_final.def CHECK_TOP_DEF=$(BUILD)/cpart_spare/6_final.def \
+	    CHECK_TILE_SPEF=$(BUILD)/cpart_tile_spare/6_final.spef CHECK_TOP_SPEF=$(BUILD)/cpart_spare/6_final.spef \
+	    CHECK_TILE_LEF=$(BUILD)/cpart_tile_spare/abstract/cpart_tile.lef \
+	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_spare/abstract/cpart_tile_SS.lib \
+	    CHECK_TILE_SIGNOFF=$(SPARE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(SPARE_TOP_SIGNOFF) \
+	    XPROP_RTL="$(FIX_RTL)" XPROP_NETLISTS="$(TILE_FIX_DIR)/synth.v $(TOP_FIX_DIR)/synth.v" \
+	    CHECK_BANNED="$(BUILD)/cpart_tile_spare/6_final.def $(BUILD)/cpart_spare/6_final.def"
+
+# And on the metal-only ECO with the tile's spare base, on the
+# twice-patched sources
+METAL_TOP_SIGNOFF ?= $(BUILD)/signoff/cpart_metal/report.json
+
+checks-metal: $(METAL_SRC)/patched
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_metal \
+	    CHECK_TILE_DEF=$(BUILD)/cpart_tile_spare/6_final.def CHECK_TOP_DEF=$(BUILD)/cpart_metal/6_final.def \
+	    CHECK_TILE_SPEF=$(BUILD)/cpart_tile_spare/6_final.spef CHECK_TOP_SPEF=$(BUILD)/cpart_metal/6_final.spef \
+	    CHECK_TILE_LEF=$(BUILD)/cpart_tile_spare/abstract/cpart_tile.lef \
+	    CHECK_TILE_LIB=$(BUILD)/cpart_tile_spare/abstract/cpart_tile_SS.lib \
+	    CHECK_TILE_SIGNOFF=$(SPARE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(METAL_TOP_SIGNOFF) \
+	    XPROP_RTL="$(METAL_RTL)" XPROP_NETLISTS="$(TILE_FIX_DIR)/synth.v $(TOP_METAL_DIR)/synth.v" \
+	    CHECK_BANNED="$(BUILD)/cpart_tile_spare/6_final.def $(BUILD)/cpart_metal/6_final.def"
