@@ -487,7 +487,7 @@ signoff:
 	$(MAKE) --no-print-directory top-eco-final top-eco-sources top-eco-abstract top-eco-equiv
 	$(MAKE) --no-print-directory fix-sources synth-tile-fix tile-fix tile-fix-abstract tile-fix-equiv
 	$(MAKE) --no-print-directory synth-top-fix top-fix-final top-fix-sources top-fix-abstract top-fix-equiv
-	$(MAKE) --no-print-directory tile-spare tile-spare-abstract top-spare spare-report
+	$(MAKE) --no-print-directory tile-spare tile-spare-abstract top-spare top-spare-abstract spare-report spare-paths
 	$(MAKE) --no-print-directory metal-sources synth-top-metal top-metal top-metal-sources top-metal-equiv \
 	    release13-floorplan
 	@status=0; \

@@ -73,9 +73,16 @@ def ports(body):
 
 def scan_flops(body):
     names = []
-    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, flags=re.M):
-        if SCAN_FLOP.match(cell):
-            names.append(name.lstrip("\\"))
+    for cell, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, flags=re.M | re.S):
+        if not SCAN_FLOP.match(cell):
+            continue
+        name = name.lstrip("\\")
+        # A spare flop whose clock is still on its cluster's tie net is
+        # in no chain by design
+        clock = re.search(r"\.CLK\(\s*(\S+?)\s*\)", pins)
+        if name.startswith("spare_") and clock and clock.group(1).startswith("spare_"):
+            continue
+        names.append(name)
     return names
 
 

@@ -3,7 +3,7 @@
 # Spare cells on the routed top
 # ------------------------------------------------------------------
 
-.PHONY: top-spare top-spare-abstract spare-report
+.PHONY: top-spare top-spare-abstract spare-report spare-paths
 
 TOP_SPARE_OUT          := $(BUILD)/cpart_spare
 TOP_SPARE_OUT_REAL     := $(BUILD_REAL)/cpart_spare
@@ -121,3 +121,21 @@ $(TOP_SPARE_ABSTRACT)/cpart.lef: $(TOP_SPARE_OUT)/abstract.stamp
 	test -s $@
 
 top-spare-abstract: $(TOP_SPARE_ABSTRACT)/cpart.lef
+
+# --------------------------- near paths ---------------------------
+
+# The endpoints of each spare base whose setup slack at SS is below the
+# worst delay of one spare gate and its detour (Engine Specification,
+# section 14.4), counted by module. A change on them is not repairable
+# in metal.
+SPARE_DELAY_PS := 112.5
+
+spare-paths: $(TILE_SPARE_OUT)/6_final.def $(TOP_SPARE_OUT)/6_final.def
+	$(call tile_spare_run,$(SPARE_FLOW)/near_paths.tcl,$(TILE_SPARE_OUT)/reports/near_paths.txt,, \
+	    SPARE_DELAY_PS=$(SPARE_DELAY_PS) SPARE_PATHS=$(TILE_SPARE_OUT_REAL)/reports/near_paths.txt)
+	$(call top_spare_run,$(SPARE_FLOW)/near_paths.tcl,$(TOP_SPARE_OUT)/reports/near_paths.txt,, \
+	    SPARE_DELAY_PS=$(SPARE_DELAY_PS) SPARE_PATHS=$(TOP_SPARE_OUT_REAL)/reports/near_paths.txt)
+	@for level in $(TILE_SPARE_OUT) $(TOP_SPARE_OUT); do \
+	    echo "$$level: $$(grep -c '(MET)\|(VIOLATED)' $$level/reports/near_paths.txt) endpoints below $(SPARE_DELAY_PS) ps"; \
+	    grep '(MET)\|(VIOLATED)' $$level/reports/near_paths.txt | sed 's/[.[/].*//' | sort | uniq -c | sort -rn | head -6; \
+	done
