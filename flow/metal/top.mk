@@ -211,3 +211,16 @@ release13-floorplan:
 	        && echo "$$file equal" || status=1; \
 	done; \
 	test $$status -eq 0
+
+# ----------------------------- picture ----------------------------
+
+# Map of the top's spare clusters (green) and the spares that the ECO
+# uses (red) over its cells, tiles and fences, for the documents
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+doc/img/cpart_spares.png: $(TOP_METAL_OUT)/6_final.def scripts/spare_picture.py
+	$(PICTURE_PYTHON) scripts/spare_picture.py --def $< --tile-lef $(TOP_METAL_TILE_OUT)/abstract/cpart_tile.lef \
+	    --used $(TOP_METAL_OUT)/reports/changes.txt --png $@ --width 1000
+
+.PHONY: spare-picture
+spare-picture: doc/img/cpart_spares.png
