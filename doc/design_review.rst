@@ -17,6 +17,17 @@ Thornbill-CPART Interface Description, and gave findings E1 to E5. That
 review found no failing case in the new dictionary size or in timing on
 the paths that the ECO touches.
 
+The spare cells and the metal-only ECO of release 1.3 were reviewed in
+the same way, against the Thornbill-CPART Interface Description as built,
+and gave the findings of section 2. They are numbered S1 to S5 within
+that section, and are cited with their release (release 1.3 review, S5)
+to keep them apart from the plan review's S1 to S5 of section 1. That
+review found no failing case in a ``CONFIG`` write at the edge at which a
+load or flush starts, which keeps the flag set and sends a second
+configuration beat, in a core reset while the configuration beat waits
+for credit, in reserved pages, which carry no beat, or in the tile, which
+needs no change.
+
 1 Findings
 ==========
 
@@ -264,3 +275,91 @@ records in ``runs/``, not here.
        addresses.
      - ``registers`` run of the patched testbench, reads and writes of
        ``REVISION`` at byte addresses 0x01C to 0x01F
+
+2 Spare Cells and Metal-Only ECO
+================================
+
+The following table gives the findings of the release 1.3 review in the
+same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The first plan set the spare pitch from the delay of one spare gate
+       and its wire on the level's most critical path against that path's
+       slack after the kit update. The tile's ``page_valid`` branches have
+       +7.6 ps, and one LVT gate on them alone takes 18 to 28 ps at
+       ``SS``, so no pitch exists. At the top, +18.3 ps leaves a pitch of a
+       few um, which needs about 1,300 clusters, 37% of the top's own cell
+       area instead of 1% to 2%.
+     - high
+     - The pitch follows from a spare area of 1% to 2% of the level's
+       placed standard-cell area. The worst delay that a spare adds at that
+       pitch is given, and the paths with less slack are listed as not
+       repairable in metal, the tile's ``page_valid`` branches and the top's
+       column inputs among them (Thornbill-CPART Engine Specification,
+       section 14).
+     - spare report ``scripts/spare_report.py`` (``reports/spare.txt`` of
+       both spare stages), its pitch and greatest register-to-cluster
+       distance (Run 027), and the list in the Engine Specification,
+       section 14.4, and the Integration Notes, section 11
+   * - S2
+     - The top's 10 um channels carry a placement blockage with no sites,
+       and the edge columns are the fences of the column input and line
+       output registers, so a cluster there cannot be legalized. The top's
+       worst path (``col_data`` into ``u_col_in``) would then have no spare
+       near it.
+     - medium
+     - Clusters stand in the spine outside the register port's fence and
+       in the edge columns, where each joins its column's fence group. No
+       cluster stands in a channel.
+     - spare report's clusters by region (Run 027), ``[frozen]`` placement
+       check of ``cpart_spare``
+   * - S3
+     - The ``placement`` key of the ``[frozen]`` check counts only moved
+       or removed start cells, and the router moves neighbouring wires and
+       clock trunks when the spare tie nets are routed, so the spare base
+       could change timing unseen.
+     - medium
+     - The tie nets are routed with every other net held as special
+       wiring. The spare bases hold goals of zero on ``cells_moved`` and
+       ``cells_resized`` and set ``nets_rerouted`` to the number of spare
+       tie nets. The metal-only ECO holds goals of zero on
+       ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized``.
+     - frozen check figures of ``cpart_tile_spare`` and ``cpart_spare``
+       (Run 027) and of ``cpart_metal`` (Run 028), all three again in the
+       clean sign-off of Run 029
+   * - S4
+     - The top's lane of CI already takes about 1,170 s of its 1,200 s with
+       the release 1.2 bench, and the bench of the twice-patched sources
+       adds about 176 s.
+     - low
+     - CI runs the top's bench of the twice-patched sources in place of the
+       release 1.2 bench, which it contains. ``make signoff`` still runs the
+       release 1.2 configurations.
+     - CI time of a clean clone at the release commit (Run 029)
+   * - S5
+     - A flush accepted before the write's ``reg_ack`` can start in
+       dispatch before the write is taken. It carries no configuration beat
+       and leaves ``config_pending`` set, so a host that waits for the flag
+       with no further page waits forever. A host that follows the release
+       rules has no meaning for ``REVISION`` 2.
+     - medium
+     - The flag clears at the first page of kind 0 to 3 accepted after the
+       write's ``reg_ack``, or earlier, and the Interface Description says
+       so. ``REVISION`` is a release number: 1 or more has release 1.2's
+       meanings, and 2 or more adds the new rule. The release table gains
+       a release 1.3 column (Thornbill-CPART Interface Description,
+       sections 4.4, 4.5 and 7).
+     - ``flush_lines`` run of the twice-patched testbench
+       (``eco/tb_metal.patch``): a write followed by a flush accepted after
+       its acknowledge, and a flush accepted before the acknowledge
+       followed by no page (Run 028, and the release run, Run 029)

@@ -16,20 +16,25 @@ and the scan ports on the south edge. The ports and their protocols are
 given in the Thornbill-CPART Interface Description, and the floorplan in
 section 9 of the Thornbill-CPART Engine Specification.
 
-Release 1.2 is delivered as three designs: the frozen design on the
-installed kit, the kit update ECO, and the functional ECO, which is made
-on the routed databases of the kit update ECO. The first two are those of
-release 1.1, unchanged. The functional ECO after the kit update is the
-design handed off for the chip. Its outline, pins, pin order, SRAM
-placement and top floorplan are those of release 1.1, which kept them
-from release 1.0. The release run checks this at each level with
-``scripts/floorplan_diff.py``, which compares the die, rows, tracks, pins
-and macros of two DEFs, and by comparing the LEFs and the pin order files
-byte for byte. Figures marked
+Release 1.3 is delivered as five designs: the frozen design on the
+installed kit, the kit update ECO, the functional ECO of release 1.2,
+which is made on the routed databases of the kit update ECO, the spare
+base of each level, which adds spare cells to the functional ECO, and the
+metal-only ECO of the top, made on the top's spare base. The first three
+are those of release 1.2, unchanged. The design handed off for the chip
+is the metal-only ECO at the top with the tile's spare base. Its outline,
+pins, pin order, SRAM placement and top floorplan are those of release
+1.1, which kept them from release 1.0. The release run checks this at
+each level with ``scripts/floorplan_diff.py``, which compares the die,
+rows, tracks, pins and macros of two DEFs, and by comparing the tile's
+LEF and pin order file byte for byte (``make release13-floorplan``).
+``make views`` compares the top's pin orders, and the top's LEFs were
+compared after the release run (Run 029). Figures marked
 Run 022 are those of release 1.1's final layouts, and figures marked
 Run 024 those of the functional ECO. The timing, power and IR figures of
 sections 3 and 7 are release 1.1's, and the functional ECO's own come from
-its sign-off runs.
+its sign-off runs. The figures of the spare bases come from Run 027 and
+those of the metal-only ECO from Run 028.
 
 1 Outline and Layers
 ====================
@@ -223,8 +228,11 @@ its budget is 65% of the period. The write engine's ``line_ready`` is
 used in the same cycle inside the engine and has 472 ps from the pin to
 the output register (909 - 410 - 27).
 
-5 Release 1.2 at the Ports and Registers
-========================================
+5 Register Changes by Release
+=============================
+
+5.1 Release 1.2
+---------------
 
 Release 1.2 adds, removes and moves no port and no pin. Every port keeps
 its width, direction, edge, layer, position and budget, and the
@@ -252,13 +260,58 @@ early                                                          carried
 Every other register and behaviour is the same in both releases
 (section 7 of the Interface Description).
 
+5.2 Release 1.3
+---------------
+
+Release 1.3 also leaves every port, pin, budget and handshake as it was.
+It changes when new ``CONFIG`` and ``SEED`` values travel to the tiles,
+and what ``STATUS.config_pending`` and ``REVISION`` read, as given in the
+following table.
+
+===========================  ======  ================================  ================================  ========
+Item                         Offset  Release 1.2                       Release 1.3                       Sections
+===========================  ======  ================================  ================================  ========
+Configuration beat           \-      ahead of the next data page       ahead of the next page of kind 0  4.4
+                                                                       to 3
+``STATUS`` bit 8             0x00C   ``config_pending`` clears when    ``config_pending`` clears when    4.4
+                                     the next data page starts         the next page of kind 0 to 3
+                                                                       starts
+``REVISION``                 0x01C   0x0000_0001                       0x0000_0002                       4.5
+===========================  ======  ================================  ================================  ========
+
+Which pages use new values is the same in every release (section 4.3 of
+the Interface Description), so a host that only writes ``CONFIG`` and
+``SEED`` between jobs needs no change. A host that waits for
+``config_pending`` after such a write must send a page of kind 0 to 3
+whose first beat is accepted after the write's ``reg_ack``, such as the
+flush that ends a job. The flag then clears at that page, or earlier. A
+page accepted before the acknowledge can start before the write is taken
+and carry no configuration beat, and if no later page of kind 0 to 3
+follows, the flag stays set.
+
+5.3 Reading REVISION
+--------------------
+
 A host tells the releases apart by an ordinary register read of byte
-address 0x01C, once after power-up. Release 1.2 returns 0x0000_0001.
-Release 1.1 does not list that address and returns 0, and ``ID`` reads
-the same in both. Writes to 0x01C are ignored by both releases. A host
-that serves both takes ``PAGE_COUNT``, ``STATUS`` bit 4 and the
-dictionary size after a short load page with the meaning of the release
-that it has read.
+address 0x01C, once after power-up, and takes ``REVISION`` as a release
+number. Release 1.1 does not list that address and returns 0, release
+1.2 returns 0x0000_0001 and release 1.3 returns 0x0000_0002. ``ID`` reads
+the same in all three, and writes to 0x01C are ignored. The meanings are
+given in the following table.
+
+==========  ================================================================
+Read        The host takes
+==========  ================================================================
+0           ``PAGE_COUNT``, ``STATUS`` bit 4 and the dictionary size after a
+            short load page with release 1.1's meaning, and
+            ``config_pending`` as cleared only by a data page
+1 or more   the meanings of release 1.2 for these three
+2 or more   in addition, ``config_pending`` as cleared by any page of kind
+            0 to 3
+==========  ================================================================
+
+A host compares the value with the least that it needs, not for equality,
+so that it also serves a later release.
 
 6 Scan
 ======
@@ -286,7 +339,8 @@ clock tree. Each chain follows the tree's leaves, so that consecutive
 flops mostly share a clock buffer (8,341 of the tile's 8,933 links and
 7,765 of the top's 7,996, Run 022). The kit update ECO keeps the chains
 and their order, and the functional ECO adds three flops to them
-(section 10).
+(section 10). The spare bases and the metal-only ECO keep the functional
+ECO's chains, because a spare flop is in no chain (section 11).
 
 7 Power
 =======
@@ -335,19 +389,23 @@ The top's power includes its eight tiles. The drops of tile and top add
 to 1.90% on ``VDD`` and 2.08% on ``VSS`` for the frozen design, and to
 1.91% and 2.08% for the ECO, against 3%. The top's worst points are the
 middles of the tiles' M6 supply pins, where its analysis draws each
-tile's current (Run 017).
+tile's current (Run 017). The tile's own run judges the drop along those
+same pins, so part of the tile's drop is counted at both levels and the
+sum is pessimistic.
 
 8 Hand-off Views
 ================
 
 The Makefile's default target, ``make`` or ``make views``, lays out both
-levels of the three designs where their inputs have changed and collects
+levels of the five designs where their inputs have changed and collects
 the views of the engine into ``build/views/``, with a ``SHA256SUMS`` list.
 The views of the frozen design stand at the top of that folder, those of
 the kit update ECO under ``eco/`` and those of the functional ECO under
 ``fix/``, each with the same names (``fix/cpart/cpart.gds`` and so on).
-The ``fix/`` views are the hand-off views of release 1.2. The views are
-listed in the following table.
+The ``fix/`` views are the hand-off views of release 1.2. The hand-off
+views of release 1.3, the top's metal-only ECO with the tile's spare
+base, stand under ``metal/``, and the spare bases under ``spare/``. The views are listed in the following
+table.
 
 ==============  =====================================  ==================================================
 View            Per                                    File under ``build/views/``
@@ -445,9 +503,10 @@ designs are compared when the views are made (Run 022).
 10 Functional ECO
 =================
 
-The functional ECO makes release 1.2's changes (section 5) on the routed
+The functional ECO makes release 1.2's changes (section 5.1) on the routed
 databases of the kit update ECO. Its views under ``build/views/fix/`` are
-the views to integrate for release 1.2. It changes the tile's unpacker,
+the views to integrate for release 1.2, and its databases are the base of
+release 1.3 (section 11). It changes the tile's unpacker,
 where the dictionary size is set, and the top's column input, registers
 and register port. Every cell of the kit update ECO that it does not
 remove keeps its name and place, and only the nets that it touches are
@@ -495,3 +554,136 @@ chains from the functional ECO's netlists. ``make checks-fix`` traces them with
 ``scripts/scan_trace.py`` into ``build/checks_fix/tile/scan_chains.txt``
 and ``build/checks_fix/top/scan_chains.txt``, and shifts through every
 chain.
+
+11 Spare Cells
+==============
+
+Release 1.3 adds spare cells to the functional ECO's routed databases of
+both levels, so that a later change can be made in metal alone. The
+result is each level's spare base. Its function is that of release 1.2,
+and ``REVISION`` still reads 0x0000_0001 there. The spare cells are
+placed in free sites, and no existing cell is moved, renamed or resized.
+They add cells to the base layers and tie wires on M1 to M4, so the GDS
+of both levels changes in the base layers and in M1 to M4 with V1 to V3
+against release 1.2. From release 1.3 on, a metal-only ECO
+changes only the masks of M1 to M4 and V1 to V3.
+
+The spares stand in clusters on a regular grid over each level's own
+rows: the tile's core outside the SRAM keep-outs, and the top's spine
+outside the register port's fence and the fences of its two edge
+columns. No cluster stands in a channel or over a tile. Every cluster holds the same mix of
+LVT masters that the kit update leaves legal. Every spare input is tied,
+every output is left open, and every spare flop's clock pin is tied low,
+so the spares add no load to a clock tree and lie in no scan chain.
+Spare cells and their tie nets carry the prefix ``spare_``. The plan of
+the mix and the pitch is given in section 14 of the Thornbill-CPART
+Engine Specification.
+
+11.1 Spare Cells by Master and Region
+-------------------------------------
+
+The top's edge columns take clusters only inside the fences of the
+column input and line output registers, and each of those clusters joins
+its fence group. Every cluster holds one cell of each master, so each
+master's count in a region equals the region's clusters.
+
+The spare cells of each level are given in the following table, from the
+spare report ``scripts/spare_report.py`` of Run 027.
+
+========================  ==========  ===============  ===============  ===============
+Master                    Tile        Top, spine       Top, column      Top, line
+                                                       input fence      output fence
+========================  ==========  ===============  ===============  ===============
+``TIELOx1_ASAP7_75t_L``   42          26               5                5
+``INVx2_ASAP7_75t_L``     42          26               5                5
+``INVx4_ASAP7_75t_L``     42          26               5                5
+``BUFx2_ASAP7_75t_L``     42          26               5                5
+``BUFx4_ASAP7_75t_L``     42          26               5                5
+``NAND2xp5_ASAP7_75t_L``  42          26               5                5
+``NOR2xp67_ASAP7_75t_L``  42          26               5                5
+``AND2x2_ASAP7_75t_L``    42          26               5                5
+``OR2x2_ASAP7_75t_L``     42          26               5                5
+``AOI22xp5_ASAP7_75t_L``  42          26               5                5
+``OAI22xp5_ASAP7_75t_L``  42          26               5                5
+``XOR2x2_ASAP7_75t_L``    42          26               5                5
+``SDFHx1_ASAP7_75t_L``    42          26               5                5
+``ICGx1_ASAP7_75t_L``     42          26               5                5
+Clusters                  42          26               5                5
+Spare cells               588         364              70               70
+Spare area                69.2 um2    42.8 um2         8.2 um2          8.2 um2
+========================  ==========  ===============  ===============  ===============
+
+11.2 Pitch and Reach
+--------------------
+
+The pitch of the clusters and their reach from the registers of each
+level are given in the following table (Run 027).
+
+==========================================================  ==========  ==========
+Item                                                        Tile        Top
+==========================================================  ==========  ==========
+Spare area, share of the placed standard-cell area          1.46%       1.20%
+Cluster pitch of the grid                                   13.1 um     24.1 um
+Greatest distance from a register to its nearest cluster    14.5 um     26.6 um
+Worst delay of one spare gate and its detour at ``SS``      112.5 ps    112.5 ps
+==========================================================  ==========  ==========
+
+A path whose setup slack is below that delay is not repairable in metal,
+and a change on it needs an all-layer ECO like that of section 10. These
+paths are the tile's ``page_valid`` branches (+7.6 ps after the kit
+update, Run 025), the top's column inputs into ``u_col_in`` (+18.3 ps,
+Run 025), and in all 256 endpoints of the tile and 457 of the top whose
+setup slack at ``SS`` is below 112.5 ps (``make spare-paths``, Run 027).
+Their slack on the spare bases is given in section 14.4 of the Engine
+Specification.
+
+11.3 Use in a Metal-Only ECO
+----------------------------
+
+A later change in metal alone uses the spares as follows:
+
+1. The gates that the change needs are listed in groups in a change list
+   like ``flow/metal/changes.txt``, and each group takes the cluster
+   nearest its anchor cell that no other group has taken.
+2. The spare's tied inputs are taken off their tie nets and connected to
+   the new drivers, and its open output to the changed loads. Every input
+   that the change takes off its driver is tied.
+3. The touched parts of the changed nets below M5 are routed again on M2
+   to M4, with M1 for pin access, every other net held and a net's vias to M5 kept as
+   the ends of the new wires, so that no via from V4 up changes
+   (``scripts/metal_eco.py`` and ``flow/metal/``).
+4. Setup and hold are timed with the kit update's extraction, at ``SS``
+   and ``FF``. No cell may be added or resized, so a miss must be closed
+   by another spare or another route, chosen in the change list.
+
+A spare flop put to use must have its clock pin moved from the tie net to
+a leaf of the right clock gate, which loads that leaf, and it stays out
+of the scan chains unless the change also links it into one. The chip
+takes the changed masks of M1 to M4 and V1 to V3 only.
+
+12 Metal-Only ECO
+=================
+
+The metal-only ECO makes release 1.3's change (section 5.2) on the top's
+spare base, and its layout with the tile's spare base is the hand-off
+design of release 1.3. It rewires existing cells and spare cells of the
+top only. The tile is not changed, so the tile's views of release 1.3
+are those of its spare base. The method is described in section 15 of
+the Thornbill-CPART Engine Specification.
+
+What the ECO changed is given in the following table (Run 028).
+
+=========================================  ==============================================
+Item                                       Top
+=========================================  ==============================================
+Spare cells used                           4 (``OAI22xp5``, ``INVx2``, two ``OR2x2``)
+Existing cells rewired                     7, at 8 pins
+Tie nets given a new load                  1
+Nets routed again                          13, 4 of them new
+Cells added, removed, moved and resized    0, 0, 0, 0
+Masks changed                              M1, V1, M2, V2, M3, V3, M4
+=========================================  ==============================================
+
+The outline, pins and pin order, SRAM placement and floorplan are those
+of release 1.1, and the base layers, V4 and the layers from M5 up are
+those of the top's spare base. The scan chains are those of section 10.

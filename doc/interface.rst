@@ -12,8 +12,8 @@ pages enter on a 256-bit valid/ready stream, eight tiles turn each value
 into a record in one of ``NUM_PARTITIONS`` partitions, and full 64-byte
 lines of packed records leave on a 512-bit valid/ready stream. This
 document gives everything that can be seen at the ports and registers,
-in enough detail to verify the engine from it. It describes release 1.2.
-Section 7 lists where release 1.1 behaves differently.
+in enough detail to verify the engine from it. It describes release 1.3.
+Section 7 lists where releases 1.1 and 1.2 behave differently.
 
 1 Ports
 =======
@@ -288,7 +288,7 @@ Offset   Name             Access  Reset          Contents
 0x010    ``PAGE_COUNT``   RO/WC   0              pages started at the column port
 0x014    ``BEAT_COUNT``   RO/WC   0              beats accepted at the column port
 0x018    ``LINE_COUNT``   RO/WC   0              lines sent at the line port
-0x01C    ``REVISION``     RO      0x0000_0001    release of the engine (4.5)
+0x01C    ``REVISION``     RO      0x0000_0002    release of the engine (4.5)
 =======  ===============  ======  =============  =====================================
 
 RW1C bits are cleared by writing 1. A write of any value to a WC counter
@@ -344,7 +344,10 @@ column stream. Every data page whose first beat is accepted after the
 write's ``reg_ack`` has risen uses the new values. A page accepted earlier
 may use the old or the new values, and once a page uses the new values,
 every page accepted after it does too. Every record of one page uses one
-set of values.
+set of values. These rules are the same in every release. Release 1.3
+changes only when the values travel to the tiles and when
+``config_pending`` clears (section 4.4), so a host that relies on them
+needs no change.
 
 4.4 STATUS
 ----------
@@ -357,7 +360,7 @@ Bit    Field               Set by
 2      ``kind_error``      a page of a reserved kind
 3      ``config_error``    a ``CONFIG`` write that was not taken
 4      ``frame_error``     a beat without ``col_first`` accepted outside a page
-8      ``config_pending``  read only: a taken write waits for a data page
+8      ``config_pending``  read only: a taken write has not reached the tiles
 =====  ==================  ====================================================
 
 Bits 0 to 4 are sticky and are cleared by writing 1. ``frame_error`` is
@@ -368,24 +371,51 @@ takes effect sets the flag at the write's edge, so the flag stays set
 (section 4.1).
 
 ``config_pending`` is set by a taken ``CONFIG`` write and by every ``SEED``
-write. It clears when the next data page in the column stream starts, and
-stays set as long as no data page follows. The tiles receive new values
-only in a configuration beat that dispatch sends ahead of the next data
-page, so that every tile applies them at the same position in the column
-stream. Until that beat has been sent, the values have not reached the
-tiles, and the flag shows this.
+write. The tiles receive new values only in a configuration beat, which
+dispatch sends ahead of the next page of kind 0 to 3 (load, data or
+flush) while the flag is set, so that every tile applies them at the same
+position in the column stream. The flag clears at the edge at which that
+beat is sent, as the page starts. A page of a reserved kind carries no
+beat and leaves the flag set. A write taken at the edge at which a
+configuration beat is sent keeps the flag set, and the next page of kind
+0 to 3 carries a second beat with the newer values.
+
+A host that writes ``CONFIG`` or ``SEED`` and then waits for the flag must
+follow the write with a page of kind 0 to 3 whose first beat is accepted
+after the write's ``reg_ack`` has risen. A flush at the end of a job
+serves. The flag clears at the first such page, or earlier. A page
+accepted before the acknowledge can start in dispatch before the write is
+taken. It then carries no configuration beat, and if no later page of
+kind 0 to 3 follows, the flag stays set. The flag therefore tells a host
+that the values have reached the tiles, not which page carried them.
 
 4.5 REVISION
 ------------
 
-``REVISION`` reads 0x0000_0001 in release 1.2. It is read only, and no
+``REVISION`` reads 0x0000_0002 in release 1.3. It is read only, and no
 reset changes it. A host reads it with an ordinary register read at byte
-address 0x01C (0x01D to 0x01F reach it too). Release 1.1 does not list
-this address and reads 0 there, while ``ID`` reads the same in both
-releases. A host that serves both releases reads ``REVISION`` once after
-power-up. It then takes ``PAGE_COUNT``, ``STATUS`` bit 4 and the
-dictionary size after a short load page with the meaning of release 1.1
-if it read 0, or of release 1.2 if it read 1 (section 7).
+address 0x01C (0x01D to 0x01F reach it too), once after power-up. ``ID``
+reads the same in every release.
+
+``REVISION`` is a release number, and every later release keeps the
+meanings of the earlier ones unless this description says otherwise. The
+values are given in the following table.
+
+===========  =======  ==============================================================
+Value read   Release  Meaning for the host
+===========  =======  ==============================================================
+0            1.1      ``PAGE_COUNT``, ``STATUS`` bit 4 and the dictionary size after
+                      a short load page as in release 1.1 (section 7), and
+                      ``config_pending`` as in releases 1.1 and 1.2
+1 or more    1.2      ``PAGE_COUNT``, ``STATUS`` bit 4 and the dictionary size as in
+                      sections 1.1, 2.3 and 4.4
+2 or more    1.3      in addition, the configuration beat and ``config_pending`` as
+                      in section 4.4
+===========  =======  ==============================================================
+
+A host compares ``REVISION`` with the least value that it needs, not for
+equality, so that it also serves a later release. Release 1.1 does not
+list address 0x01C and reads 0 there.
 
 5 Resets
 ========
@@ -488,24 +518,34 @@ page of more than 10 beats is legal. It waits for an empty tile and holds
 the column stream while that tile drains, because a page is steered whole
 and a tile buffers at most 10 beats.
 
-7 Release 1.1
-=============
+7 Earlier Releases
+==================
 
-Release 1.1 differs from this description in the four behaviours that the
-following table gives. The ports, their handshakes, the resets and every
-other register behave the same in both releases.
+Releases 1.1 and 1.2 differ from this description in the behaviours that
+the following table gives. The ports, their handshakes, the resets and
+every other register behave the same in all three releases.
 
-============================  =====================================  =====================================
-Behaviour                     Release 1.1                            Release 1.2
-============================  =====================================  =====================================
-Size after a short load page  ``min(512, first + count)``, taken at  ``min(512, first + n)``, taken once
-                              the page's first beat                  the page has ended (section 2.3)
-``PAGE_COUNT``                every accepted beat with               accepted beats that start a page
-                              ``col_first``, also inside a page      (section 1.1)
-Beat outside a page           accepted and discarded, sets no flag   accepted and discarded, sets
-                                                                     ``STATUS.frame_error`` (section 1.1)
-Address 0x01C                 not listed, reads 0                    ``REVISION``, reads 0x0000_0001
-============================  =====================================  =====================================
+============================  ===========================  ===========================  ===========================
+Behaviour                     Release 1.1                  Release 1.2                  Release 1.3
+============================  ===========================  ===========================  ===========================
+Size after a short load page  ``min(512, first +           ``min(512, first + n)``,     as release 1.2
+                              count)``, taken at the       taken once the page has
+                              page's first beat            ended (section 2.3)
+``PAGE_COUNT``                every accepted beat with     accepted beats that start a  as release 1.2
+                              ``col_first``, also inside   page (section 1.1)
+                              a page
+Beat outside a page           accepted and discarded,      accepted and discarded,      as release 1.2
+                              sets no flag                 sets ``STATUS.frame_error``
+                                                           (section 1.1)
+Configuration beat            ahead of the next data page  ahead of the next data page  ahead of the next page of
+                              (kind 1 or 2)                (kind 1 or 2)                kind 0 to 3 (section 4.4)
+``STATUS.config_pending``     clears when the next data    clears when the next data    clears when the next page
+                              page starts, stays set       page starts, stays set       of kind 0 to 3 starts
+                              while only loads, flushes    while only loads, flushes
+                              or reserved pages follow     or reserved pages follow
+Address 0x01C                 not listed, reads 0          ``REVISION``, reads          ``REVISION``, reads
+                                                           0x0000_0001                  0x0000_0002
+============================  ===========================  ===========================  ===========================
 
 A host of release 1.1 therefore sees the following. A code at or above
 ``first + n`` but below ``min(512, first + count)`` of a load page that
@@ -514,8 +554,12 @@ did not write. A page with a second beat with ``col_first`` adds 2 to
 ``PAGE_COUNT``. ``STATUS`` bit 4 always reads 0, also after a source has
 gone on with a page after a core reset in mid-page.
 
-Both releases take a ``reg_req`` held through ``reg_rst_n`` as a new
+A host of release 1.1 or 1.2 that writes ``CONFIG`` or ``SEED`` and then
+sends only loads and flushes sees ``config_pending`` stay set until the
+next data page. The values still reach every data page as section 4.3
+gives, because the configuration beat travels ahead of that page.
+
+All three releases take a ``reg_req`` held through ``reg_rst_n`` as a new
 request (section 5.2), undo a write acknowledged just before a core reset
-(section 5.1), keep ``config_pending`` set until a data page follows
-(section 4.4), and need ``reg_rst_n`` at power-up with ``clk`` running
+(section 5.1), and need ``reg_rst_n`` at power-up with ``clk`` running
 (section 5.3).

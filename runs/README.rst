@@ -13,6 +13,8 @@ main figures. Setup is at the slow corner (``SS``) and hold at the fast
 corner (``FF``), both with 5% OCV and the specification's uncertainty.
 Figures up to routing are the flow's own, and those of sign-off runs are
 the sign-off command's. A dash marks a figure that the run does not give.
+The releases, their results and the known weaknesses in full are kept in
+the Release History (``release-history.rst``).
 
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  Hold (ps)  Overflow       DRC    Area or cells
@@ -42,15 +44,20 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 023   Cause of the tile's setup loss     slack reports     +19.2      0         +5.6       \-             \-     input328 sized down
 024   Functional ECO of both levels      partial sign-off  \-         \-        \-         \-             0      +83/-32 and +49/-15 cells
 025   Clean make signoff, release 1.2    sign-off          +7.6       0         +5.6       \-             0      six configurations PASS
+026   Reference netlist and clock slew   reports           \-         \-        \-         \-             \-     21,106 cells, byte-equal
+027   Spare cells of both levels         partial sign-off  +8.1       0         +10.3      \-             0      42 and 36 clusters
+028   Metal-only ECO of the top          ECO stage         +29.3      0         \-         \-             \-     4 spares, 13 nets
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 015, 019, 022 and 025 give the sign-off command's figures, from the whole runs
-on the layouts of Runs 007 and 008 and their later passes. Runs 020
-and 023 measured released layouts and changed nothing, and Run 021's slack
+Runs 010 to 015, 019, 022, 025 and 027 give the sign-off command's figures, from the whole runs
+on the layouts of Runs 007 and 008 and their later passes. Runs 020,
+023 and 026 measured released layouts and changed nothing. Run 027's
+figures are the tile spare base's, and Run 028's slack is the worst
+through the rewired pins in the stage's own timing. Run 021's slack
 is that of the top's partial sign-off runs (slack, electrical,
 equivalence) on its kept layout.
 Run 008's figures are those of its last pass, on the tile
