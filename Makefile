@@ -407,8 +407,9 @@ ci:
 # of the top, the whole sign-off of each and the project's own checks on
 # all five designs. The frozen, kit update, functional ECO and spare
 # chains run side by side, five threads a run, the tile ahead of the top
-# in each, as the top's levels check reads the tile's run. The spare
-# chain's tile serves two tops, so five runs go at once. Every run is made, each writes build/signoff/NAME/, and the
+# in each, as the top's levels check reads the tile's run. Four runs go
+# at once: five top runs held more than the machine's 47 GB, and the
+# kernel ended two of them (Run 029). Every run is made, each writes build/signoff/NAME/, and the
 # target fails if any of them failed.
 #
 # A whole run is made again only when the content of what it reads has
@@ -492,7 +493,7 @@ signoff:
 	$(MAKE) --no-print-directory metal-sources synth-top-metal top-metal top-metal-sources top-metal-equiv \
 	    release13-floorplan
 	@status=0; \
-	$(MAKE) --no-print-directory -j 5 signoff-frozen signoff-eco signoff-fix signoff-spare || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-frozen signoff-eco signoff-fix signoff-spare || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config:"; cat $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || echo "no verdict"; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || status=1; \
