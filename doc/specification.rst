@@ -61,6 +61,10 @@ ECO configurations         ``signoff/cpart_tile_eco.toml``,
                            ``signoff/cpart_eco.toml``
 Functional ECO             ``signoff/cpart_tile_fix.toml``,
 configurations             ``signoff/cpart_fix.toml``
+Spare base                 ``signoff/cpart_tile_spare.toml``,
+configurations             ``signoff/cpart_spare.toml``
+Metal-only ECO             ``signoff/cpart_metal.toml``
+configuration
 Tile instances             ``u_tile0`` to ``u_tile3`` (north row),
                            ``u_tile4`` to ``u_tile7`` (south row), each row
                            numbered west to east
@@ -239,7 +243,9 @@ configuration beat has both flags set, descriptor kind 7, the seed in
 ``page_data[31:0]``, ``code_bits`` in ``page_data[37:32]`` and
 ``row_bits`` in ``page_data[45:40]``. Pages of kinds 4 to 7 on the column
 port are reserved. Dispatch accepts and drops them and sets
-``kind_error``, so kind 7 reaches a tile only from dispatch.
+``kind_error``, so kind 7 reaches a tile only from dispatch. From release
+1.3 on, the configuration beat goes ahead of the first page of kind 0 to
+3 instead (section 15).
 
 5.3 Page Bus
 ------------
@@ -1006,10 +1012,342 @@ layout, the tile's stage report gives 5.8 ps of setup and 11.2 ps of hold
 slack with 25,235 standard cells. The top's final report gives a worst
 negative slack of 0 for setup and hold, and no cell count.
 
-14 Verification and Sign-Off
+14 Spare Cells
+==============
+
+Release 1.3 prepares the hand-off design for changes in metal alone. A
+scripted stage adds spare cells to the functional ECO's routed database
+of each level (section 13), and the result is that level's spare base
+(``cpart_tile_spare`` and ``cpart_spare``). The spare base has the
+function of release 1.2, so ``REVISION`` still reads 0x0000_0001. The
+metal-only ECO of section 15 then changes the top alone, so the tile's
+spare base is also the tile of the hand-off design. The frozen design,
+the kit update ECO and the functional ECO stay as released, with their
+RTL, patches, scripts and final DEFs unchanged.
+
+14.1 Placement
+--------------
+
+Spare cells are placed in free sites of the routed database. Every
+filler is removed before the spares are placed, and fillers are placed
+again afterwards (Release History, section 6.20). No existing cell is
+moved, renamed or resized. The spares stand in clusters on a
+regular grid over the level's own standard-cell rows. The regions of
+each level are given in the following table, with the area of their rows
+in the functional ECO's final DEFs, clipped to the region.
+
+=====  ==========================================  ==============  ==========
+Level  Region                                      Rows (um2)      Clusters
+=====  ==========================================  ==============  ==========
+Tile   core outside the SRAM keep-outs             9,562           42
+Top    spine, outside the register port's fence    29,197          26
+Top    fence of the column input registers         1,350           5
+Top    fence of the line output registers          1,843           5
+Top    channels, tiles, rest of the edge columns   none            0
+=====  ==========================================  ==============  ==========
+
+The top's channels carry a placement blockage and have no sites, and the
+register port's fence of 20 um by 15 um is closed to other cells, so
+neither takes a cluster. The column input and line output registers
+stand in fences in the edge columns, from y = 70.31 to 168.37 um. In the
+edge columns clusters stand only inside these fences, and each joins its
+fence group, so that these registers, which carry the top's worst paths,
+have spares beside them.
+
+Every spare input is tied, every spare output is left open, and every
+spare is ``dont_touch``. The clock pin of a spare flop is tied low, so it
+adds no load to a clock tree and is in no scan chain. Spare cells and
+their tie nets carry the prefix ``spare_``, which matches no existing
+name, followed by the cluster's number and the cell's function (for
+example ``spare_12_nand2`` and its tie net ``spare_12_lo``). Only the tie nets are routed, with every other net held as
+special wiring, because the router otherwise moves neighbouring wires
+and clock trunks.
+
+14.2 Mix
+--------
+
+Every cluster holds the same mix of LVT masters that the kit update
+leaves legal, so no xp33 cell and neither ``XOR2xp5`` nor ``XNOR2xp5``.
+The mix is chosen for a small change of logic or a repair of setup or
+hold, and is given in the following table.
+
+==========  ========================  =====  ==========================================
+Role        Master                    um2    Use
+==========  ========================  =====  ==========================================
+tie_lo      ``TIELOx1_ASAP7_75t_L``   0.044  the ties of the cluster's inputs, and a
+                                             constant for a change
+inv_small   ``INVx2_ASAP7_75t_L``     0.058  a change of polarity
+inv_large   ``INVx4_ASAP7_75t_L``     0.087  a change of polarity that drives a long
+                                             net
+buf_small   ``BUFx2_ASAP7_75t_L``     0.073  a hold delay
+buf_large   ``BUFx4_ASAP7_75t_L``     0.102  a repeater for setup or slew on a long
+                                             net
+nand2       ``NAND2xp5_ASAP7_75t_L``  0.058  any small function in two levels of
+                                             logic
+nor2        ``NOR2xp67_ASAP7_75t_L``  0.087  the same, as ``NOR2xp33`` is banned
+and2        ``AND2x2_ASAP7_75t_L``    0.087  a further term on an enable or a select,
+                                             without an inverter
+or2         ``OR2x2_ASAP7_75t_L``     0.087  the same, for a term of an OR
+aoi22       ``AOI22xp5_ASAP7_75t_L``  0.087  a two-way select, or two terms in one
+                                             stage
+oai22       ``OAI22xp5_ASAP7_75t_L``  0.087  the same, with the opposite polarity
+xor2        ``XOR2x2_ASAP7_75t_L``    0.160  a compare or a conditional inversion, in
+                                             the smallest size the kit update leaves
+dff         ``SDFHx1_ASAP7_75t_L``    0.365  a new state bit, the design's own scan
+                                             flop
+icg         ``ICGx1_ASAP7_75t_L``     0.262  an enable for a new or split register
+                                             group, the design's own clock gate
+==========  ========================  =====  ==========================================
+
+Every cluster holds one cell of each role and covers 1.648 um2. Its
+cells start in one row, and the legalizer spreads them over neighbouring
+rows, up to 8.1 um in the tile and 16.5 um at the top. Every input of the cluster, the clock pins of the flop and the
+clock gate included, is tied to the cluster's one tie-low cell.
+
+14.3 Cluster Pitch
+------------------
+
+The spare area is 1% to 2% of the level's placed standard-cell area,
+counted without fillers, decaps and taps. For a share ``s``, a placed
+area ``A``, a cluster area ``a`` and rows of area ``R`` open to spares,
+the level holds ``N = s * A / a`` clusters at a pitch of
+``p = sqrt(R / N)``. The figures of both levels are given in the
+following table. The areas are those of the functional ECO's final DEFs.
+
+==================================================  ====================  ====================
+Item                                                Tile                  Top
+==================================================  ====================  ====================
+Placed standard cells (``A``)                       4,746 um2 in 25,239   4,928 um2 in 33,881
+                                                    cells                 cells
+Rows open to spares (``R``)                         9,562 um2             32,390 um2
+Spare area at 1% and 2%                             47.5 and 94.9 um2     49.3 and 98.6 um2
+Pitch at 1% and 2%, for a cluster of 1.648 um2      18 and 13 um          33 and 23 um
+Share used                                          1.46%                 1.20%
+Clusters (``N``)                                    42                    36
+Pitch of the grid                                   13.1 um               24.1 um
+Spare cells                                         588                   504
+==================================================  ====================  ====================
+
+The stage steps the pitch by 0.1 um from 8 um and takes the one whose
+cluster count gives the share nearest its aim of 1.5% within 1% to 2%.
+Only grid points where a whole cluster fits on free rows count, so the
+pitch used differs from the figure for ``R`` as a whole. A fence
+narrower than the pitch takes a column of clusters of its own down its
+middle, on the grid's lines, so the top's two edge-column fences hold
+five clusters each. At the top the share nearest 1.5% that the grid
+gives is 1.20%, at a pitch of 24.1 um. The stage's report
+(``reports/spare.txt``) also gives the median distance between
+neighbouring clusters, 12.8 um in the tile and 24.0 um at the top.
+
+The pitch follows from the area share and not from the slack of the
+most critical path. One spare gate and its wire cost more than the
+tile's worst slack at any pitch, and at the top a pitch short enough for
+its worst slack would take about 1,300 clusters, 37% of its own cell
+area (release 1.3 review, S1 in the Thornbill-CPART Design Review).
+
+14.4 Delay of a Spare
+---------------------
+
+A gate taken from the nearest cluster adds its own delay and a detour of
+up to twice the greatest distance from the changed point to that
+cluster. The spare report gives the greatest distance from any register
+of the level to its nearest cluster. The delay of a spare at ``SS`` with
+the kit update's extraction was measured on the metal-only ECO of
+section 15 (Run 028): the ``OAI22xp5`` spare, whose cluster stands
+20.5 um (x plus y) from its anchor cell, took 100.1 ps falling and
+112.5 ps rising with its wires. The weakest cells of the mix are of this
+size, so 112.5 ps is taken as the delay of a spare at both levels. It is
+a measured figure and not a bound. The registers of the top lie up to
+26.6 um from a cluster and other cells up to about 71 um, and a spare
+used farther out than in Run 028 can cost more. The tile's figure was
+not measured in the tile. The figures are given in the following
+table.
+
+=========================================================  ==========  ==========
+Item                                                       Tile        Top
+=========================================================  ==========  ==========
+Greatest distance, register to nearest cluster             14.5 um     26.6 um
+Worst delay of one spare gate and its detour at ``SS``     112.5 ps    112.5 ps
+=========================================================  ==========  ==========
+
+A path whose setup slack is below that delay cannot take a spare gate,
+and a change on it is not repairable in metal. It needs an all-layer ECO
+such as that of section 13. These paths are given in the following
+table, with their slack in the sign-off of the kit update and functional
+ECOs (Run 025) and on the spare base (Run 029). The top's worst path on
+the spare base runs from ``u_col_in.skid_count_q`` into
+``u_dispatch.head_need_q``, and the column inputs themselves have
++28.4 ps in the flat timing check.
+
+====================================  =====  ======================  ==========
+Paths                                 Level  Slack, Run 025          Spare base
+====================================  =====  ======================  ==========
+``page_valid`` branches               tile   +7.6 ps (kit update     +8.1 ps
+                                             ECO)
+column inputs, into ``u_col_in``      top    +18.3 ps (kit update    +18.3 ps
+                                             and functional ECO)
+further endpoints below 112.5 ps      both   \-                      256 tile,
+                                                                     457 top
+====================================  =====  ======================  ==========
+
+The ``page_valid`` branches run from the port buffer ``input328`` to the
+clock gates of the FIFO entries, and one LVT gate alone costs 18 to 28 ps
+at ``SS`` on them, more than their slack. ``make spare-paths`` lists
+every endpoint of both spare bases whose setup slack at ``SS`` is below
+112.5 ps, in the layout's own timing with the kit update's extraction.
+In the tile they are 256, in ``u_pack`` (105), ``u_fifo`` (90, the
+``page_valid`` branches among them), ``u_unpack`` (57) and ``u_pbuf``
+(3), and one scan output. At the top they are 457, in ``u_col_in``
+(327, the column inputs), ``u_merge3`` (51), ``u_dispatch`` (17),
+``u_reg_port`` (11), ``u_merge1`` (6), ``u_spine_east`` (2),
+``u_line_out`` (2), ``u_regs`` (1), and the ports and tile pins (40).
+
+14.5 Sign-Off
+-------------
+
+``scripts/spare_report.py`` reads each spare base's final DEF and writes
+``reports/spare.txt`` of its stage. It gives the spare cells by master
+and region, the cluster pitch, and the greatest distance from any
+register to its nearest cluster. Each spare base has its own sign-off
+configuration, ``signoff/cpart_tile_spare.toml`` and
+``signoff/cpart_spare.toml``, which includes its level's locked limits
+and takes the kit update's extraction rules at every corner. Its
+``[frozen]`` table starts from the functional ECO's final DEF and keeps
+ports, pins, pin order, outline and placement with no exception. The
+configuration holds goals of zero on ``cells_moved`` and
+``cells_resized``, and sets ``nets_rerouted`` to the number of spare tie
+nets (42 in the tile, 36 at the top), because the ``placement`` key
+counts only moved or removed start cells.
+
+15 Metal-Only ECO
+=================
+
+Release 1.3 makes one change that a host sees, as a metal-only ECO on
+the top's spare base (``cpart_metal``). Its layout, with the tile's spare
+base, is the hand-off design of release 1.3.
+
+15.1 Change
+-----------
+
+The change is in ``cpart_dispatch`` and ``cpart_regs`` and is given in
+the following table. What a host sees of it is given in sections 4.4, 4.5
+and 7 of the Thornbill-CPART Interface Description.
+
+=========================  ======================================  ======================================
+Item                       Release 1.2                             Release 1.3
+=========================  ======================================  ======================================
+Configuration beat         sent ahead of the next data page (kind  sent ahead of the next page of kind 0
+                           1 or 2) while ``config_pending`` is     to 3 while ``config_pending`` is set.
+                           set                                     A reserved page still carries none
+``STATUS.config_pending``  clears when the next data page starts,  clears when the next page of kind 0 to
+                           stays set while only loads, flushes or  3 starts
+                           reserved pages follow
+``REVISION``               reads 0x0000_0001                       reads 0x0000_0002
+=========================  ======================================  ======================================
+
+In dispatch, the configuration beat is now sent when a load or flush
+page reaches the head register while the flag is set, as it was for a
+data page. The page waits behind the beat, and the flag clears at the
+edge at which the beat is sent. ``REVISION`` is a constant of the read
+multiplexer (section 13.1). The tiles already take a configuration beat
+ahead of any page in their FIFO order, so the tile is not changed.
+
+A page accepted before a write's ``reg_ack`` can start in dispatch before
+the write is taken and then carries no configuration beat. The flag
+therefore clears at the first page of kind 0 to 3 accepted after the
+acknowledge, or earlier. Which pages use the new values is unchanged
+(section 4.3 of the Interface Description).
+
+The RTL change is ``eco/rtl_metal.patch``, which make applies to a copy
+of ``rtl/`` after ``eco/rtl.patch``, in ``build/metal/``. The model and
+testbench changes are ``eco/tb_metal.patch``, applied to a copy of
+``tb/`` after ``eco/tb.patch`` in the same way.
+
+15.2 Method
+-----------
+
+The ECO rewires existing cells and spare cells only. No cell is added,
+removed, moved, resized or swapped to another threshold voltage, and the
+fillers stay as they are, so the base layers are unchanged. The stage
+proceeds as follows:
+
+1. The twice-patched RTL is synthesized with the frozen synthesis script
+   and constraints and the views of the tile's spare base. This netlist
+   is the reference of the ECO.
+2. The logic in which the spare base differs from the reference is
+   mapped by hand onto the functions of the spare mix and written as a
+   list of pin moves, ``flow/metal/changes.txt``. In dispatch the
+   page-start decisions read a data-page flag that a pending
+   configuration also raises for load and flush pages, and a broadcast
+   flag that it clears; at the read data the decode of ``REVISION``
+   moves from bit 0 to bit 1.
+3. Each group of new gates in the change list takes the cluster nearest
+   its anchor cell (x plus y from the cluster's centre) that no other
+   group has taken. A spare's tied inputs are reconnected to the new
+   drivers and its output to the changed loads.
+4. Every input that the ECO takes off its driver is tied, so that no
+   input floats. A cell that loses its last load stays in place.
+5. Of each touched net, the connected parts of its wiring below M5 that
+   reach a changed pin lose their wires and are routed again on M2 to M4,
+   with M1 for pin access. Every other net and every other part is held
+   as special wiring, and a part's vias to M5 stay and serve as pins of
+   the new route, so no via from V4 up is added or removed.
+6. The same moves are made in a copy of the spare base's database, the
+   changed nets take the spliced wiring, and the final DEF must hold
+   exactly the splice's connections and shapes.
+7. Setup and hold are timed at ``SS`` and ``FF`` with the kit update's
+   extraction, through every rewired pin before and after. They are met
+   by the choice of spares and by routing alone, because no cell may be
+   added or resized. A path that missed would need another spare or
+   another route, chosen in the change list ``flow/metal/changes.txt``.
+
+The masks that the ECO may change are given in the following table.
+
+==========================================================================  ==========
+Masks                                                                       ECO
+==========================================================================  ==========
+base layers: wells, implants, threshold voltage layers, active, gate, V0    held
+M1, V1, M2, V2, M3, V3, M4                                                  may change
+V4, M5, V5, M6, V6, M7, V7, M8, V8, M9                                      held
+==========================================================================  ==========
+
+15.3 Proof and Sign-Off
+-----------------------
+
+The ECO netlist is proved equivalent to the reference synthesis of the
+twice-patched RTL by the equivalence checker, with ``scan_out`` left out,
+``scan_en`` held at 0 and the tiles compared at their pins. The same proof
+against the release 1.2 sources must fail, which shows that it sees the
+change.
+
+The sign-off configuration ``signoff/cpart_metal.toml`` includes the
+top's locked limits, reads the twice-patched RTL and testbench from
+``build/metal/`` through ``designs/cpart_metal.json``, and takes the kit
+update's extraction rules at every corner. Its ``[frozen]`` table starts
+from the top's spare base and keeps the base layers, the held metal
+layers, ports, pins, pin order and outline with no exception. It holds
+goals of zero on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized``.
+
+The figures of the ECO are given in the following table (Run 028).
+
+===========================================  ==================================
+Item                                         Top
+===========================================  ==================================
+Compare points that differ from release 1.2  1,303
+Spare cells used, by function                4: OAI22, INV, 2 OR2
+Existing cells rewired                       7, at 8 pins
+Nets routed again                            13, 4 of them new
+Cells added, removed, moved and resized      0, 0, 0, 0
+Masks changed                                M1 to M4, V1 to V3
+Worst setup slack, spare base and ECO        +18.3 and +18.3 ps (Run 029)
+Worst hold slack, spare base and ECO         +7.1 and +7.2 ps (Run 029)
+===========================================  ==================================
+
+16 Verification and Sign-Off
 ============================
 
-14.1 Model and Testbench
+16.1 Model and Testbench
 ------------------------
 
 The reference model (``cpart_model_pkg``) follows the Thornbill-CPART
@@ -1077,7 +1415,7 @@ the rate of one-beat load pages and the clear held through ``reg_rst_n``
 were added for the mutants that survived in release 1.1.
 
 The checks of release 1.2's behaviour (section 13) are in the testbench
-patch in ``eco/``. Each runs behind the run of the same theme, so that the
+patch ``eco/tb.patch``. Each runs behind the run of the same theme, so that the
 patched testbench has the same runs. They are given in the following
 table.
 
@@ -1109,18 +1447,31 @@ checks cover bit 4, the ``errors`` run raises and clears ``frame_error``
 with the other flags, and the check of unlisted addresses reads 0x024
 instead of 0x01C.
 
-14.2 Sign-Off
+The checks of release 1.3's behaviour (section 15) are in the second
+testbench patch, ``eco/tb_metal.patch``, applied after the first. They
+run behind the ``flush_lines`` run. A write of ``CONFIG`` or ``SEED`` is
+followed by a flush accepted after the write's acknowledge, which must
+carry the configuration beat and clear ``config_pending``, and by a flush
+accepted before the acknowledge with no page behind it, after which the
+flag may stay set. A second write then meets a page of every kind, and
+the data behind it must use its values. The model sends a configuration
+beat ahead of every page of kind 0 to 3, and its ``REVISION`` reads
+0x0000_0002.
+
+16.2 Sign-Off
 -------------
 
 The ``signoff`` command judges the testbench on RTL and netlists,
 coverage and mutants, equivalence, clock-domain crossings, timing in both
 modes at ``SS`` and ``FF`` with extracted parasitics, electrical limits,
 placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
-It is configured in ``signoff/`` for each level of the three designs, in
-six configurations: ``cpart_tile`` and ``cpart`` for the frozen design,
-``cpart_tile_eco`` and ``cpart_eco`` for the kit update ECO, and
-``cpart_tile_fix`` and ``cpart_fix`` for the functional ECO. In each
-design the tile runs first and the top reads its views. The project's own
+It is configured in ``signoff/`` for each level of the five designs, in
+nine configurations: ``cpart_tile`` and ``cpart`` for the frozen design,
+``cpart_tile_eco`` and ``cpart_eco`` for the kit update ECO,
+``cpart_tile_fix`` and ``cpart_fix`` for the functional ECO,
+``cpart_tile_spare`` and ``cpart_spare`` for the spare bases, and
+``cpart_metal`` for the metal-only ECO, whose tile is the tile's spare
+base. In each design the tile runs first and the top reads its views. The project's own
 checks cover the items in the following table, which the command does not
 measure.
 
@@ -1148,6 +1499,9 @@ Tile boundary        clock skew and insertion      ``scripts/clock_boundary.tcl`
                      delay at the port registers   (``make check-targets``)
 IR share             each level's drop against     ``scripts/ir_share.py``
                      its share, the sum 3%         (``make check-targets``)
+Spare cells          counts by master and region,  ``scripts/spare_report.py``
+                     pitch, greatest distance      (``reports/spare.txt`` of each
+                     from a register to a cluster  spare stage)
 ===================  ============================  ==================================
 
 ``make checks`` runs them on the frozen layouts, ``make checks-eco`` on the
@@ -1156,16 +1510,22 @@ kit update ECO's and ``make checks-fix`` on the functional ECO's.
 four-state run and the functional ECO's DEFs for the banned-cell check.
 Its scan chains are traced from the ECO's own layout netlists, so that
 the shift simulation takes the chain lengths and polarity that the ECO
-left.
+left. ``make checks-spare`` runs the same checks on the spare bases, and
+``make checks-metal`` on the metal-only ECO. Their scan chains are those of the functional ECO,
+because a spare flop is in no chain.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
-levels on the main testbench, and ``--only lock,design,bench`` of
-``cpart_fix`` and ``cpart_tile_fix`` on the patched RTL and testbench
-(``make bench-fix-top``, ``make bench-fix-tile``). The mutants of the
-patched design run with the whole sign-off. CI also runs the flow through
+levels on the main testbench, ``--only lock,design,bench`` of
+``cpart_tile_fix`` on the patched RTL and testbench (``make
+bench-fix-tile``), and the same of ``cpart_metal`` on the twice-patched
+RTL and testbench (``make bench-metal-top``). The last takes the place of
+the release 1.2 bench of ``cpart_fix``, which it contains, so that CI
+keeps within its 20 minutes. ``make signoff`` still runs the release 1.2
+configurations whole. The mutants of the patched designs run with the
+whole sign-off. CI also runs the flow through
 global placement of both levels, the equivalence of the placed tile's
 netlist with the RTL, ``signoff run --early`` on each level and the
-floorplan checks. The full build to GDS of both levels of all three
+floorplan checks. The full build to GDS of both levels of all five
 designs, with the whole sign-off and the checks above, runs outside CI. A
 target that is not met yet is listed with its figure in
 ``signoff/pending``.

@@ -120,8 +120,9 @@ figure, ``levels`` found no run of the tile in its usual folder,
 ``rebuilt`` found no feed point file yet and ``record`` no row.
 The run of ``cpart_spare`` passed its first 27 checks, ``[frozen]``,
 bench, LVS, routing and gate simulation among them, and ended without a
-verdict before its DRC and mutants were done, as its process was
-stopped. The release run (Run 029) gives the sign-off of all
+verdict before its DRC and mutants were done: the kernel's
+out-of-memory killer ended it at 22:41 UTC, when the release run's four
+tile runs went beside it and the run of ``cpart_metal``. The release run (Run 029) gives the sign-off of all
 three.
 
 6 Own Checks
