@@ -47,13 +47,14 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 026   Reference netlist and clock slew   reports           \-         \-        \-         \-             \-     21,106 cells, byte-equal
 027   Spare cells of both levels         partial sign-off  +8.1       0         +10.3      \-             0      42 and 36 clusters
 028   Metal-only ECO of the top          ECO stage         +29.3      0         \-         \-             \-     4 spares, 13 nets
+029   Clean make signoff, release 1.3    sign-off          +8.1       0         +7.2       \-             0      nine configurations PASS
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 015, 019, 022, 025 and 027 give the sign-off command's figures, from the whole runs
+Runs 010 to 015, 019, 022, 025, 027 and 029 give the sign-off command's figures, from the whole runs
 on the layouts of Runs 007 and 008 and their later passes. Runs 020,
 023 and 026 measured released layouts and changed nothing. Run 027's
 figures are the tile spare base's, and Run 028's slack is the worst

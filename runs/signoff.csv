@@ -44,6 +44,36 @@ cpart_fix,setup_slack_ns,0.018272
 cpart_fix,synth_cells,21145
 cpart_fix,timed_endpoints,38544
 cpart_fix,wire_length_um,811238
+cpart_metal,bench_values_per_cycle,7.92
+cpart_metal,bench_wide_values_per_cycle,7.75
+cpart_metal,cell_area_um2,4987.02
+cpart_metal,core_area_um2,154430
+cpart_metal,die_area_um2,154914
+cpart_metal,excepted_endpoints,308
+cpart_metal,exceptions,18
+cpart_metal,hold_slack_ns,0.00718
+cpart_metal,max_delays_ns,10.909
+cpart_metal,period_ns,0.909
+cpart_metal,power_mw,262.336
+cpart_metal,setup_slack_ns,0.018272
+cpart_metal,synth_cells,21116
+cpart_metal,timed_endpoints,38544
+cpart_metal,wire_length_um,811804
+cpart_spare,bench_values_per_cycle,7.92
+cpart_spare,bench_wide_values_per_cycle,7.75
+cpart_spare,cell_area_um2,4987.02
+cpart_spare,core_area_um2,154430
+cpart_spare,die_area_um2,154914
+cpart_spare,excepted_endpoints,308
+cpart_spare,exceptions,18
+cpart_spare,hold_slack_ns,0.007138
+cpart_spare,max_delays_ns,10.909
+cpart_spare,period_ns,0.909
+cpart_spare,power_mw,262.335
+cpart_spare,setup_slack_ns,0.018272
+cpart_spare,synth_cells,21145
+cpart_spare,timed_endpoints,38544
+cpart_spare,wire_length_um,811611
 cpart_tile,bench_values_per_cycle,7.92
 cpart_tile,bench_wide_values_per_cycle,7.75
 cpart_tile,cell_area_um2,4621.67
@@ -86,3 +116,17 @@ cpart_tile_fix,setup_slack_ns,0.008804
 cpart_tile_fix,synth_cells,19931
 cpart_tile_fix,timed_endpoints,37682
 cpart_tile_fix,wire_length_um,174643
+cpart_tile_spare,bench_values_per_cycle,7.92
+cpart_tile_spare,bench_wide_values_per_cycle,7.75
+cpart_tile_spare,cell_area_um2,4815.58
+cpart_tile_spare,core_area_um2,13040.8
+cpart_tile_spare,die_area_um2,13709.5
+cpart_tile_spare,excepted_endpoints,0
+cpart_tile_spare,exceptions,2
+cpart_tile_spare,hold_slack_ns,0.010305
+cpart_tile_spare,period_ns,0.909
+cpart_tile_spare,power_mw,30.3963
+cpart_tile_spare,setup_slack_ns,0.008095
+cpart_tile_spare,synth_cells,19931
+cpart_tile_spare,timed_endpoints,37682
+cpart_tile_spare,wire_length_um,175141
