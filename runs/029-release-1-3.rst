@@ -86,6 +86,13 @@ base), ``48fea3d9b5b4`` (top spare base) and ``3d9a11222349``
 this run's record, with the rows of the three new configurations, and
 ``runs/029-release-1-3.txt`` the second call's summary.
 
+At commit ``db46177``, which adds this record, the README and the
+Makefile's limit of four runs at once, ``make signoff`` was called a
+third time in the same clone. It reused every stage and all nine runs,
+whose verdicts still name ``2313f35``, ran the own checks of the five
+designs again, all passing, and ended with exit status 0 after 2.4
+minutes.
+
 2 Release 1.3
 =============
 
