@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 lassign $argv level out
-set options [dict create threads 8 NUM_PARTITIONS "" tile_lib "" tile_lef "" rtl rtl]
+set options [dict create threads 8 NUM_PARTITIONS "" tile_lib "" tile_lef "" rtl rtl sdc "" dont_use flow/dont_use.tcl rc ""]
 foreach word [lrange $argv 2 end] {
     lassign [split $word =] name value
     if {![dict exists $options $name]} {
@@ -42,7 +42,7 @@ if {$level eq "cpart" && $tile_lib ne "" && [file exists $tile_lib]} {
 }
 read_liberty $nldm/fakeram_256x64.lib
 
-source flow/dont_use.tcl
+source [dict get $options dont_use]
 set_dont_use [concat $dont_use $synthesis_dont_use]
 
 # ----------------------------- wires ------------------------------
@@ -55,7 +55,12 @@ set tile_lef [dict get $options tile_lef]
 if {$level eq "cpart" && $tile_lef ne "" && [file exists $tile_lef]} {
     read_lef $tile_lef
 }
-flow_source $platform/setRC.tcl
+# The speed grade gives the kit update's scaled wire RC
+set rc [dict get $options rc]
+if {$rc eq ""} {
+    set rc $platform/setRC.tcl
+}
+flow_source $rc
 
 # Paths between registers are built 5% longer than the layout will see
 # them, to leave room for the clock tree, repair and the kit update.
@@ -108,7 +113,11 @@ if {$level eq "cpart"} {
 
 # -------------------------- constraints ---------------------------
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+set sdc [dict get $options sdc]
+if {$sdc eq ""} {
+    set sdc constraints/${level}_func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # clocks are taken as ideal. The estimate of the clock tree would move every
