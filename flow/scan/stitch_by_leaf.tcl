@@ -121,9 +121,10 @@ foreach entry $::env(SCAN_CHAINS) {
   dict lappend chains_by_clock $clock $bit
 }
 
+# Spare flops are held, with their clock tied off, and join no chain
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set root [scan_clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
       utl::error FLW 930 "no clock port found behind [$inst getName]"

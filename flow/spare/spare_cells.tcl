@@ -1,10 +1,15 @@
 # ------------------------------------------------------------------
 # spare_cells.tcl
-# Spare clusters on a routed database
+# Spare clusters on a routed or placed database
 # ------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design spare_start.odb spare_start.sdc
+# The speed grade sources this in its placement stage, ahead of the tree,
+# on the database that the stage holds.
+set in_flow [expr {[info exists ::env(SPARE_IN_FLOW)] && $::env(SPARE_IN_FLOW)}]
+if {!$in_flow} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design spare_start.odb spare_start.sdc
+}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -534,7 +539,15 @@ if {$moved > 0} {
   utl::error FLW 998 "$moved start cells moved, changed or went missing"
 }
 
-filler_placement $::env(FILL_CELLS)
+# Ahead of the tree the spares are fixed, so that no later legalization
+# moves them, and the fillers come with the routed design.
+if {$in_flow} {
+  foreach inst $spares {
+    $inst setPlacementStatus FIRM
+  }
+} else {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 
@@ -550,5 +563,7 @@ close $list_file
 
 utl::info FLW 999 [format "%d spares in %d clusters, %d tie nets." \
   [llength $spares] [llength $points] [llength $tie_nets]]
-write_def [file join $::env(RESULTS_DIR) spare_placed.def]
-write_db  [file join $::env(RESULTS_DIR) spare_placed.odb]
+if {!$in_flow} {
+  write_def [file join $::env(RESULTS_DIR) spare_placed.def]
+  write_db  [file join $::env(RESULTS_DIR) spare_placed.odb]
+}

@@ -16,13 +16,19 @@ TILE_RESULTS       := $(TILE_WORK)/results/asap7/cpart_tile/base
 TILE_LOGS          := $(TILE_OUT)/logs
 TILE_SDC           := constraints/cpart_tile_func.sdc
 TILE_THREADS       ?= 4
+
+# A speed grade gives its own settings file, flow variables and inputs
+TILE_CONFIG        := $(TILE_FLOW)/config.mk
+TILE_FLOW_VARS     :=
+TILE_EXTRA_INPUTS  :=
+TILE_FLOW_SDC_FILE := constraints/cpart_tile_flow.sdc
 TILE_PLACE_THREADS ?= 8
 TILE_ROUTE_THREADS ?= 8
 
 # The stock flow, with the tile's settings and this build folder
 tile_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
-              WORK_HOME=$(TILE_WORK) TILE_BUILD=$(TILE_OUT_REAL) NUM_CORES=$(1) $(2)
+              FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
+              WORK_HOME=$(TILE_WORK) TILE_BUILD=$(TILE_OUT_REAL) NUM_CORES=$(1) $(TILE_FLOW_VARS) $(2)
 
 # A script of our own in the flow's environment: script, output, flow
 # variables, environment. The flow's run target hides the exit status,
@@ -33,7 +39,7 @@ tile_run = rm -f $(2) && $(4) $(call tile_flow,$(TILE_THREADS),run RUN_SCRIPT=$(
 
 # Settings of one stage: the named sections of config.mk
 tile_sections = awk '/^\# -+ ($(1)) -+$$/ {on = 1; next} /^\# -+ [a-z ]+ -+$$/ {on = 0} on' \
-                  $(TILE_FLOW)/config.mk
+                  $(sort $(TILE_FLOW)/config.mk $(TILE_CONFIG))
 
 # Like the Makefile's stamps, with a command that prints the words
 define tile_stamp
@@ -48,10 +54,10 @@ tile_def = DEF_SOURCE=$(TILE_RESULTS)/$(1).odb DEF_TARGET=$(TILE_OUT_REAL)/$(1).
 
 TILE_FLOORPLAN_INPUTS := $(TILE_OUT)/synth.v $(TILE_SDC) $(DONT_USE) \
                          $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/tapcell.tcl \
-                         $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pdn_vias.tcl flow/scan/swap_flops.tcl
+                         $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pdn_vias.tcl flow/scan/swap_flops.tcl $(TILE_EXTRA_INPUTS)
 
 $(TILE_OUT)/floorplan.stamp: FORCE $(TILE_OUT)/synth.v
-	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(call tile_sections,design|floorplan))
+	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(if $(TILE_FLOW_VARS),echo '$(TILE_FLOW_VARS)';) $(call tile_sections,design|floorplan))
 
 $(TILE_OUT)/2_floorplan.def: $(TILE_OUT)/floorplan.stamp
 	rm -rf $(TILE_WORK) && mkdir -p $(TILE_RESULTS) $(TILE_LOGS)
@@ -84,7 +90,7 @@ tile-place: $(TILE_OUT)/3_place.def $(TILE_OUT)/3_place.png
 
 TILE_CTS_INPUTS := $(TILE_OUT)/place.stamp $(TILE_FLOW)/cts_prepare.tcl $(TILE_FLOW)/cts_repair.tcl \
                    flow/scan/stitch_by_leaf.tcl tools/tile_cts.tcl tools/hold_repair.tcl \
-                   $(TILE_SDC) constraints/cpart_tile_flow.sdc tools/layout.mk $(TILE_FLOW)/stage_report.tcl
+                   $(TILE_SDC) $(TILE_FLOW_SDC_FILE) tools/layout.mk $(TILE_FLOW)/stage_report.tcl
 
 $(TILE_OUT)/cts.stamp: FORCE $(TILE_OUT)/place.stamp
 	$(call tile_stamp,$(TILE_CTS_INPUTS),echo '$(TILE_CTS_ARGS)'; $(call tile_sections,clock tree))
@@ -145,7 +151,7 @@ $(TILE_OUT)/6_final.def: $(TILE_OUT)/final.stamp $(TILE_OUT)/5_route.def
 	    || { tail -20 $(TILE_LOGS)/gds.log; exit 1; }
 	$(call tile_run,$(TILE_FLOW)/stage_report.tcl,$(TILE_OUT)/reports/final_timing.rpt,, \
 	    REPORT_STAGE=6_final REPORT_FILE=$(TILE_OUT_REAL)/reports/final_timing.rpt)
-	cp $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.gds $(TILE_OUT)/
+	cp $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.spef $(TILE_OUT)/
 	cp $(TILE_RESULTS)/6_final.def $@
 
 $(TILE_OUT)/6_final.gds $(TILE_OUT)/6_final.v: $(TILE_OUT)/6_final.def

@@ -22,6 +22,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 
+# A speed grade's own changes ahead of the repair
+if {[info exists ::env(TOP_ECO_HOOK)]} {
+  source $::env(TOP_ECO_HOOK)
+}
+
 # Master and place of every cell before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -43,8 +48,22 @@ repair_design -slew_margin 15 -cap_margin 10
 # estimates and on the reference registers of the tree's estimate, and
 # sign-off read a scan input's port path 1.4 ps short of hold after it.
 # 4 ps are kept in hand, as sign-off's extraction read hold up to 2.2 ps
-# worse than the flow's own (Run 019).
-repair_timing -hold -hold_margin 4 {*}$::env(TOP_ROUTED_HOLD_ARGS)
+# worse than the flow's own (Run 019). A speed grade may keep another
+# margin and give the repair options of its own.
+set hold_margin 4
+set hold_options {}
+if {[info exists ::env(TOP_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+}
+if {[info exists ::env(TOP_ECO_HOLD_OPTIONS)]} {
+  set hold_options $::env(TOP_ECO_HOLD_OPTIONS)
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$::env(TOP_ROUTED_HOLD_ARGS)
+
+# A speed grade may repair setup on the extracted wires after that
+if {[info exists ::env(TOP_ECO_SETUP_OPTIONS)]} {
+  repair_timing -setup {*}$::env(TOP_ECO_SETUP_OPTIONS)
+}
 detailed_placement
 
 # Nets on new, resized or moved cells lose their wires and are routed
@@ -60,6 +79,15 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# Nets that a speed grade's hook rewired ahead of the repair
+if {[info exists ::eco_rewired_nets]} {
+  foreach name $::eco_rewired_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
 }

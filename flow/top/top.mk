@@ -18,9 +18,16 @@ TOP_TILE_VIEWS    := $(TOP_TILE_ABSTRACT)/cpart_tile.lef $(TOP_TILE_ABSTRACT)/cp
                      $(TOP_TILE_ABSTRACT)/cpart_tile_FF.lib
 TOP_THREADS       ?= 4
 
+# A speed grade gives its own settings file, inputs and tile build
+TOP_CONFIG        := $(TOP_FLOW)/config.mk
+TOP_EXTRA_INPUTS  :=
+TOP_TILE_BUILD    := $(BUILD)/cpart_tile
+TOP_ROUTED_INPUTS :=
+TOP_ROUTED_ENV    :=
+
 # The stock flow, with the top's settings and this build folder
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+             FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
              WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_OUT_REAL) \
              TILE_ABSTRACT=$(abspath $(TOP_TILE_ABSTRACT)) NUM_CORES=$(TOP_THREADS) $(1)
 
@@ -33,7 +40,7 @@ top_run = rm -f $(2) && $(4) $(call top_flow,run RUN_SCRIPT=$(abspath $(1)) \
 
 # Settings of one stage: the named sections of config.mk
 top_sections = awk '/^\# -+ ($(1)) -+$$/ {on = 1; next} /^\# -+ [a-z ]+ -+$$/ {on = 0} on' \
-                 $(TOP_FLOW)/config.mk
+                 $(sort $(TOP_FLOW)/config.mk $(TOP_CONFIG))
 
 # A stamp is rewritten only when the hash of its inputs changes
 define top_stamp
@@ -49,7 +56,7 @@ top_def = DEF_SOURCE=$(TOP_RESULTS)/$(1).odb DEF_TARGET=$(TOP_OUT_REAL)/$(1).def
 TOP_FLOORPLAN_INPUTS := $(TOP_OUT)/synth.v $(TOP_SDC) $(DONT_USE) $(TOP_TILE_VIEWS) \
                         $(TOP_FLOW)/barred_cells.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
                         $(TOP_FLOW)/pin_places.tcl $(TOP_FLOW)/pin_places.txt \
-                        flow/scan/swap_flops.tcl
+                        flow/scan/swap_flops.tcl $(TOP_EXTRA_INPUTS)
 
 $(TOP_OUT)/floorplan.stamp: FORCE $(TOP_OUT)/synth.v $(TOP_TILE_ABSTRACT)/cpart_tile.lef
 	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),echo '$(PNR_VERSION)'; $(call top_sections,design|floorplan))
@@ -105,7 +112,7 @@ top-place: $(TOP_OUT)/3_place.def $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/cong
 
 -include tools/layout.mk
 
-TOP_TILE_CLOCK := $(BUILD)/cpart_tile/clock_view
+TOP_TILE_CLOCK := $(TOP_TILE_BUILD)/clock_view
 TOP_CTS_INPUTS := $(TOP_OUT)/place.stamp $(TOP_SDC) tools/top_cts.tcl tools/layout.mk \
                   $(TOP_FLOW)/cts_repair.tcl flow/scan/stitch_by_leaf.tcl $(TOP_FLOW)/stage_report.tcl \
                   $(TOP_TILE_CLOCK)/cpart_tile_SS.lib $(TOP_TILE_CLOCK)/cpart_tile_FF.lib
@@ -155,11 +162,11 @@ top-route: $(TOP_OUT)/5_3_fillcell.def
 # database with its extracted wires, and only the nets that the repair
 # touched are routed again.
 $(TOP_OUT)/eco.stamp: FORCE $(TOP_OUT)/grt.stamp
-	$(call top_stamp,$(TOP_OUT)/grt.stamp $(TOP_FLOW)/eco.tcl,echo '$(TOP_ROUTED_HOLD_ARGS)')
+	$(call top_stamp,$(TOP_OUT)/grt.stamp $(TOP_FLOW)/eco.tcl $(TOP_ROUTED_INPUTS),echo '$(TOP_ROUTED_HOLD_ARGS)'$(if $(TOP_ROUTED_ENV),; echo '$(TOP_ROUTED_ENV)'))
 
 $(TOP_OUT)/5_route.def: $(TOP_OUT)/eco.stamp $(TOP_OUT)/5_3_fillcell.def
 	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(call top_run,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/5_4_eco.odb,,TOP_ROUTED_HOLD_ARGS='$(TOP_ROUTED_HOLD_ARGS)')
+	$(call top_run,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/5_4_eco.odb,,TOP_ROUTED_HOLD_ARGS='$(TOP_ROUTED_HOLD_ARGS)' $(TOP_ROUTED_ENV))
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call top_run,$(TOP_FLOW)/write_def.tcl,$@,,$(call top_def,5_route))
@@ -171,7 +178,7 @@ top-eco: $(TOP_OUT)/5_route.def
 # Final database, netlist and DEF, then the GDS with the tile's GDS
 # merged in. These are the files that sign-off reads.
 TOP_FINAL_INPUTS := $(TOP_OUT)/eco.stamp $(TOP_FLOW)/supply_rc.tcl \
-                    $(wildcard $(BUILD)/cpart_tile/6_final.gds)
+                    $(wildcard $(TOP_TILE_BUILD)/6_final.gds)
 
 $(TOP_OUT)/final.stamp: FORCE $(TOP_OUT)/eco.stamp
 	$(call top_stamp,$(TOP_FINAL_INPUTS),$(call top_sections,finishing))
