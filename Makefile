@@ -30,7 +30,7 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT, \
 
 .PHONY: synth synth-tile synth-top synth-tile-trial fix-sources synth-tile-fix synth-top-fix metal-sources synth-top-metal equiv-tile kit-update kit-check \
         vt-report cell-report bench bench-top bench-tile bench-fix bench-fix-top bench-fix-tile bench-metal-top early early-tile early-top ci \
-        early-tile-placed early-top-placed signoff \
+        early-tile-placed early-top-placed signoff design-fast \
         equiv-tile-placed FORCE
 
 # ----------------------------- stamps -----------------------------
@@ -297,6 +297,12 @@ bench-fix-tile: $(FIX_SRC)/patched
 bench-metal-top: $(METAL_SRC)/patched
 	signoff run signoff/cpart_metal.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-metal-top
 
+# The lock and design checks of the 1.2 GHz grade, whose bench is the
+# twice-patched one that bench-metal-top runs
+design-fast: $(FAST_SRC)/patched
+	signoff run signoff/cpart_tile_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-tile
+	signoff run signoff/cpart_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-top
+
 # ------------------------- early sign-off -------------------------
 
 # Constraints of each level against its limits, on the synthesized
@@ -331,7 +337,7 @@ early-top: $(TOP_EARLY_DESIGN)
 # later step, after its placed checks have run.
 CI_LAYOUT_STEPS := tile-place-checks kit-check+early-tile-placed tile-check tile-whatif equiv-tile-placed \
                    tile-abstract vt-report top-place-checks top-check early-top-placed
-CI_STEPS        := bench-top bench-metal-top bench-tile bench-fix-tile $(subst +, ,$(CI_LAYOUT_STEPS))
+CI_STEPS        := bench-top bench-metal-top bench-tile bench-fix-tile design-fast $(subst +, ,$(CI_LAYOUT_STEPS))
 CI_DIR          := $(BUILD)/ci
 
 # Jobs of each bench lane on 15 cores, beside a layout lane that runs
@@ -366,7 +372,7 @@ ci-lane-bench-top:
 	$(call ci_lane,bench-top bench-metal-top,BENCH_JOBS=$(CI_TOP_JOBS))
 
 ci-lane-bench-tile:
-	$(call ci_lane,bench-tile bench-fix-tile,BENCH_JOBS=$(CI_TILE_JOBS))
+	$(call ci_lane,bench-tile bench-fix-tile design-fast,BENCH_JOBS=$(CI_TILE_JOBS))
 
 ci-lane-layout:
 	$(call ci_lane,$(CI_LAYOUT_STEPS))
@@ -396,6 +402,10 @@ ci:
 -include flow/spare/tile.mk
 -include flow/spare/top.mk
 -include flow/metal/top.mk
+-include flow/fast/tile.mk
+-include flow/fast/top.mk
+-include flow/fast/whatif.mk
+-include flow/fast/spare.mk
 -include scripts/checks.mk
 -include flow/views.mk
 -include flow/reports.mk
@@ -404,13 +414,15 @@ ci:
 
 # Every level from its sources to GDS, the kit update ECO, the
 # functional ECO and the spare base of both levels, the metal-only ECO
-# of the top, the whole sign-off of each and the project's own checks on
-# all five designs. The frozen, kit update, functional ECO and spare
-# chains run side by side, five threads a run, the tile ahead of the top
-# in each, as the top's levels check reads the tile's run. Four runs go
-# at once: five top runs held more than the machine's 47 GB, and the
-# kernel ended two of them (Run 029). Every run is made, each writes build/signoff/NAME/, and the
-# target fails if any of them failed.
+# of the top, the 1.2 GHz grade of both levels, the whole sign-off of
+# each and the project's own checks on all six designs. The 1.2 GHz,
+# frozen, kit update, functional ECO and spare chains run side by side,
+# five threads a run, the tile ahead of the top in each, as the top's
+# levels check reads the tile's run. Four runs go at once and three top
+# runs at most: five top runs held more than the machine's 47 GB, and the
+# kernel ended two of them (Run 029). The peak memory of each run is
+# written to build/signoff_inputs/memory.txt. Every run is made, each
+# writes build/signoff/NAME/, and the target fails if any of them failed.
 #
 # A whole run is made again only when the content of what it reads has
 # changed: its configuration, the RTL, bench, constraints, design files,
@@ -424,7 +436,7 @@ SIGNOFF_JOBS    ?= 5
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 SIGNOFF_CONFIGS := cpart_tile cpart cpart_tile_eco cpart_eco cpart_tile_fix cpart_fix \
-                   cpart_tile_spare cpart_spare cpart_metal
+                   cpart_tile_spare cpart_spare cpart_metal cpart_tile_fast cpart_fast
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_STAMPS  := $(BUILD)/signoff_inputs
 SIGNOFF_SOURCES := $(sort $(RTL) $(wildcard tb/* constraints/*.sdc designs/*.json signoff/*.limits.toml \
@@ -436,6 +448,7 @@ SIGNOFF_TILE_cpart_eco := cpart_tile_eco
 SIGNOFF_TILE_cpart_fix := cpart_tile_fix
 SIGNOFF_TILE_cpart_spare := cpart_tile_spare
 SIGNOFF_TILE_cpart_metal := cpart_tile_spare
+SIGNOFF_TILE_cpart_fast  := cpart_tile_fast
 
 # The functional ECO's runs read the patched copies, made from the patches
 SIGNOFF_EXTRA_cpart_tile_fix := $(FIX_PATCHES)
@@ -443,6 +456,25 @@ SIGNOFF_EXTRA_cpart_fix      := $(FIX_PATCHES)
 SIGNOFF_EXTRA_cpart_tile_spare := $(FIX_PATCHES)
 SIGNOFF_EXTRA_cpart_spare    := $(FIX_PATCHES)
 SIGNOFF_EXTRA_cpart_metal    := $(FIX_PATCHES) $(METAL_PATCHES)
+SIGNOFF_EXTRA_cpart_tile_fast := $(FIX_PATCHES) $(METAL_PATCHES) $(wildcard eco/rtl_fast.patch)
+SIGNOFF_EXTRA_cpart_fast      := $(FIX_PATCHES) $(METAL_PATCHES) $(wildcard eco/rtl_fast.patch)
+
+# A run waits for a free slot of its kind, a lock file that its shell
+# holds until the run ends, so that no more top runs go at once than the
+# machine's memory holds (Run 029).
+SIGNOFF_SLOTS_tile ?= 4
+SIGNOFF_SLOTS_top  ?= 3
+
+signoff_slot = mkdir -p $(SIGNOFF_STAMPS); slot=; \
+               while test -z "$$slot"; do \
+                   for n in $$(seq $(SIGNOFF_SLOTS_$(1))); do \
+                       exec 9> $(SIGNOFF_STAMPS)/$(1)_slot_$$n.lock; \
+                       if flock -n 9; then slot=$$n; break; fi; \
+                       exec 9>&-; \
+                   done; \
+                   test -n "$$slot" || sleep 20; \
+               done; \
+               echo "$$(date -u '+%H:%M') $(1) slot $$slot" >> $(@D)/slot.log;
 
 # Built files named in a configuration
 signoff_built = $(sort $(shell sed -n 's/.*"\(build\/[^"]*\)".*/\1/p' signoff/$(1).toml))
@@ -456,6 +488,7 @@ $(SIGNOFF_STAMPS)/$(1)/inputs.stamp: FORCE $(if $(SIGNOFF_TILE_$(1)),$(SIGNOFF_S
 
 $(SIGNOFF_STAMPS)/$(1)/verdict.txt: $(SIGNOFF_STAMPS)/$(1)/inputs.stamp
 	rm -f $$@
+	$$(call signoff_slot,$(if $(findstring tile,$(1)),tile,top)) \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) \
 	    > $$(@D)/run.log 2>&1 || true
 	grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR)' $$(@D)/run.log > $$@.new \
@@ -474,11 +507,12 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
 # The runs of each chain, on layouts already built. The spare base and
 # the metal-only ECO share the tile's spare base, whose run goes first.
-.PHONY: signoff-frozen signoff-eco signoff-fix signoff-spare
+.PHONY: signoff-frozen signoff-eco signoff-fix signoff-spare signoff-fast
 signoff-frozen: $(SIGNOFF_STAMPS)/cpart/verdict.txt
 signoff-eco: $(SIGNOFF_STAMPS)/cpart_eco/verdict.txt
 signoff-fix: $(SIGNOFF_STAMPS)/cpart_fix/verdict.txt
 signoff-spare: $(SIGNOFF_STAMPS)/cpart_spare/verdict.txt $(SIGNOFF_STAMPS)/cpart_metal/verdict.txt
+signoff-fast: $(SIGNOFF_STAMPS)/cpart_fast/verdict.txt
 
 # Layouts first, in one chain, so that no two chains build the same
 # stage at once; then the runs of the three chains side by side.
@@ -492,8 +526,12 @@ signoff:
 	$(MAKE) --no-print-directory tile-spare tile-spare-abstract top-spare top-spare-abstract spare-report spare-paths
 	$(MAKE) --no-print-directory metal-sources synth-top-metal top-metal top-metal-sources top-metal-equiv \
 	    release13-floorplan
-	@status=0; \
-	$(MAKE) --no-print-directory -j 4 signoff-frozen signoff-eco signoff-fix signoff-spare || status=1; \
+	$(MAKE) --no-print-directory fast-sources synth-tile-fast tile-fast-clock-view
+	$(MAKE) --no-print-directory synth-top-fast top-fast top-fast-sources top-fast-abstract fast-report
+	@status=0; mkdir -p $(SIGNOFF_STAMPS); \
+	$(PYTHON) scripts/run_memory.py $(SIGNOFF_STAMPS)/memory.txt & memory=$$!; \
+	$(MAKE) --no-print-directory -j 4 signoff-fast signoff-frozen signoff-eco signoff-fix signoff-spare || status=1; \
+	kill $$memory; wait $$memory; cat $(SIGNOFF_STAMPS)/memory.txt; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config:"; cat $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || echo "no verdict"; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_STAMPS)/$$config/verdict.txt 2>/dev/null || status=1; \
@@ -503,4 +541,5 @@ signoff:
 	$(MAKE) --no-print-directory checks-fix || status=1; \
 	$(MAKE) --no-print-directory checks-spare || status=1; \
 	$(MAKE) --no-print-directory checks-metal || status=1; \
+	$(MAKE) --no-print-directory checks-fast || status=1; \
 	test $$status -eq 0

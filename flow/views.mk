@@ -38,7 +38,7 @@ top-abstract: $(TOP_ABSTRACT)/cpart.lef
 # layouts only and never start a layout stage, so their targets can run
 # beside the layout. A missing input fails.
 HANDOFF         ?= $(BUILD)/handoff
-HANDOFF_DESIGNS ?= frozen eco fix spare metal
+HANDOFF_DESIGNS ?= frozen eco fix spare metal fast
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES   := func shift
 
@@ -63,6 +63,16 @@ handoff_results_metal_cpart_tile  := $(BUILD)/cpart_tile_spare
 handoff_results_metal_cpart       := $(BUILD)/cpart_metal
 handoff_tile_metal                := $(BUILD)/cpart_tile_spare/abstract
 handoff_top_def_metal             := $(BUILD)/cpart_metal/6_final.def
+handoff_results_fast_cpart_tile   := $(BUILD)/cpart_tile_fast/flow/results/asap7/cpart_tile/base
+handoff_results_fast_cpart        := $(BUILD)/cpart_fast/flow/results/asap7/cpart/base
+handoff_tile_fast                 := $(BUILD)/cpart_tile_fast/abstract
+handoff_top_def_fast              := $(BUILD)/cpart_fast/6_final.def
+
+# Constraints by design, level and mode where they are not the 1.1 GHz
+# ones. Shift mode does not depend on the period.
+handoff_constraints_fast_cpart_tile_func := constraints/cpart_tile_fast_func.sdc
+handoff_constraints_fast_cpart_func      := constraints/cpart_fast_func.sdc
+handoff_constraints = $(or $(handoff_constraints_$(1)_$(2)_$(3)),constraints/$(2)_$(3).sdc)
 
 # Liberty of one corner: corner, flavours
 handoff_cells = $(foreach vt,$(2), \
@@ -95,7 +105,7 @@ handoff_session = @echo "timing $(2) $(1) at $(3) with $(4), log $(6)"; \
 define handoff_sdc_rule
 HANDOFF_SDC_INPUTS_$(1)_$(2)_$(3) := $(handoff_results_$(1)_$(2))/6_final.odb \
     $(handoff_results_$(1)_$(2))/6_final.spef $(call handoff_libs_$(2),SS,$(1)) \
-    $(call handoff_libs_$(2),FF,$(1)) constraints/$(2)_$(3).sdc /opt/signoff/sdc.tcl \
+    $(call handoff_libs_$(2),FF,$(1)) $(call handoff_constraints,$(1),$(2),$(3)) /opt/signoff/sdc.tcl \
     scripts/handoff_sdc.tcl scripts/handoff_sdc.py
 
 $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp: FORCE
@@ -103,9 +113,9 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp: FORCE
 
 $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp
 	rm -rf $$@ $$(@D)/$(3) && mkdir -p $$(@D)/$(3)
-	$$(call handoff_session,$(1),$(2),SS,constraints/$(2)_$(3).sdc,$$(@D)/$(3)/source_SS.txt, \
+	$$(call handoff_session,$(1),$(2),SS,$(call handoff_constraints,$(1),$(2),$(3)),$$(@D)/$(3)/source_SS.txt, \
 	    $$(@D)/$(3)/source_SS.log,SDC_WRITE=$$(@D)/$(3)/written_SS.sdc)
-	$$(call handoff_session,$(1),$(2),FF,constraints/$(2)_$(3).sdc,$$(@D)/$(3)/source_FF.txt, \
+	$$(call handoff_session,$(1),$(2),FF,$(call handoff_constraints,$(1),$(2),$(3)),$$(@D)/$(3)/source_FF.txt, \
 	    $$(@D)/$(3)/source_FF.log,SDC_WRITE=$$(@D)/$(3)/written_FF.sdc)
 	$(PYTHON) scripts/handoff_sdc.py merge --slow $$(@D)/$(3)/written_SS.sdc \
 	    --fast $$(@D)/$(3)/written_FF.sdc --out $$@.new
@@ -119,7 +129,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(2)/$(2)_$(3).stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco fix spare metal,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
+$(foreach design,frozen eco fix spare metal fast,$(foreach level,cpart_tile cpart,$(foreach mode,$(HANDOFF_MODES), \
     $(eval $(call handoff_sdc_rule,$(design),$(level),$(mode))))))
 
 HANDOFF_SDCS := $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,cpart_tile cpart, \
@@ -138,7 +148,7 @@ $(HANDOFF)/$(1)/cpart/cpart_pin_order.txt: $(HANDOFF)/$(1)/cpart/pin_order.stamp
 	mv $$@.new $$@
 endef
 
-$(foreach design,frozen eco fix spare metal,$(eval $(call handoff_pin_rule,$(design))))
+$(foreach design,frozen eco fix spare metal fast,$(eval $(call handoff_pin_rule,$(design))))
 
 # Both ECOs keep every pin of both levels in place, so their pin orders
 # must equal the frozen ones. The comparison runs every time, on the
@@ -168,14 +178,16 @@ handoff: handoff-pin-order handoff-sdc
 # update ECO, under fix/ for the functional ECO of release 1.2, under
 # spare/ for the spare bases of release 1.3, and under metal/ for the
 # design handed off for the chip, the metal-only ECO at the top with the
-# tile's spare base. Every ECO's SPEFs come from the kit update's rules.
+# tile's spare base, and under fast/ for the 1.2 GHz grade. Every ECO's
+# and the grade's SPEFs come from the kit update's rules.
 # The kit has one set of extraction rules, so one SPEF serves every
 # corner. The hand-off files are made once every layout is in place.
 views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstract top-eco-abstract \
-       tile-fix-abstract top-fix-abstract tile-spare-abstract top-spare-abstract top-metal-abstract
-	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco fix spare metal"
+       tile-fix-abstract top-fix-abstract tile-spare-abstract top-spare-abstract top-metal-abstract \
+       tile-fast-abstract top-fast-abstract
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGNS="frozen eco fix spare metal fast"
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/cpart_tile $(VIEWS)/cpart \
-	    $(foreach design,eco fix spare metal,$(VIEWS)/$(design)/cpart_tile $(VIEWS)/$(design)/cpart)
+	    $(foreach design,eco fix spare metal fast,$(VIEWS)/$(design)/cpart_tile $(VIEWS)/$(design)/cpart)
 	cp $(TILE_OUT)/6_final.gds $(VIEWS)/cpart_tile/cpart_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/cpart_tile/cpart_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/cpart_tile/cpart_tile.spef
@@ -188,7 +200,7 @@ views: $(TILE_ABSTRACT)/cpart_tile.lef $(TOP_ABSTRACT)/cpart.lef tile-eco-abstra
 	cp $(TOP_ABSTRACT)/cpart.lef $(foreach c,$(VIEW_CORNERS),$(TOP_ABSTRACT)/cpart_$(c).lib) $(VIEWS)/cpart/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/frozen/cpart/cpart_$(mode).sdc) \
 	    $(HANDOFF)/frozen/cpart/cpart_pin_order.txt $(VIEWS)/cpart/
-	for design in eco fix spare metal; do \
+	for design in eco fix spare metal fast; do \
 	    for level in cpart_tile cpart; do \
 	        from=$(BUILD)/$${level}_$$design; to=$(VIEWS)/$$design/$$level; \
 	        test $$design/$$level != metal/cpart_tile || from=$(BUILD)/cpart_tile_spare; \

@@ -3,7 +3,7 @@
 # Project checks beside the sign-off command
 # ------------------------------------------------------------------
 
-.PHONY: checks checks-eco checks-fix checks-spare checks-metal check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
+.PHONY: checks checks-eco checks-fix checks-spare checks-metal checks-fast check-scan-tile check-scan-top check-xprop check-flat-timing check-targets check-banned
 
 CHECKS        := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -27,6 +27,12 @@ CHECK_TILE_SCAN ?= $(BUILD)/cpart_tile/scan_chains.txt
 CHECK_TOP_SCAN  ?= $(BUILD)/cpart/scan_chains.txt
 CHECK_TILE_LEF  ?= $(BUILD)/cpart_tile/abstract/cpart_tile.lef
 CHECK_TILE_LIB  ?= $(BUILD)/cpart_tile/abstract/cpart_tile_SS.lib
+
+# Constraints of the top by mode, and each level's limits
+CHECK_SDC_func    ?= constraints/cpart_func.sdc
+CHECK_SDC_shift   ?= constraints/cpart_shift.sdc
+CHECK_TILE_LIMITS ?= signoff/cpart_tile.limits.toml
+CHECK_TOP_LIMITS  ?= signoff/cpart.limits.toml
 
 # Extracted parasitics of each routed level; until the level is
 # finished its wires are estimated from its placement.
@@ -185,7 +191,7 @@ flat_run = FLAT_MODE=$(1) FLAT_CORNERS="$(2)" FLAT_REPORT=$(4) FLAT_SKEW_LIMIT=$
            FLAT_LIBS_SS="$(call check_libs,SS)" FLAT_LIBS_FF="$(call check_libs,FF)" \
            FLAT_TILE_NETLIST=$(CHECKS)/tile/netlist.v FLAT_TOP_NETLIST=$(CHECKS)/top/netlist.v \
            FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-           FLAT_SDC=$(or $(5),constraints/cpart_$(1).sdc) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
+           FLAT_SDC=$(or $(5),$(CHECK_SDC_$(1))) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
            $(call pnr_script,$(CHECK_THREADS),$(3)) > $(4).log 2>&1
 
 # Sign-off times the top in one session per mode and corner, each tile
@@ -204,7 +210,7 @@ flat_session = { FLAT_TILE_LIB=$(CHECK_TILE_LIB_$(2)) FLAT_CONSTRAINTS=$(3).sdc 
 
 # Both modes at both corners, and each flat report holds its verdict
 $(CHECKS)/flat/timing.txt: $(FLAT_INPUTS) $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) scripts/flat_timing.tcl \
-                           constraints/cpart_func.sdc constraints/cpart_shift.sdc
+                           $(CHECK_SDC_func) $(CHECK_SDC_shift)
 	test "$(CHECK_TILE_LIB_FF)" != "$(CHECK_TILE_LIB_SS)" || { echo "FAIL  no fast view beside $(CHECK_TILE_LIB)"; exit 1; }
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/*.rpt $(@D)/*.sdc
@@ -240,8 +246,8 @@ check-targets: $(FLAT_INPUTS) scripts/clock_boundary.tcl scripts/vt_share.py scr
 	        || { echo "FAIL  no verdict in $(CHECKS)/targets/clocks_$$corner.rpt"; status=1; }; \
 	done; \
 	$(PYTHON) scripts/ir_share.py --total $(IR_LIMIT_PCT) \
-	    --level cpart_tile $(CHECK_TILE_SIGNOFF) signoff/cpart_tile.limits.toml \
-	    --level cpart $(CHECK_TOP_SIGNOFF) signoff/cpart.limits.toml || status=1; \
+	    --level cpart_tile $(CHECK_TILE_SIGNOFF) $(CHECK_TILE_LIMITS) \
+	    --level cpart $(CHECK_TOP_SIGNOFF) $(CHECK_TOP_LIMITS) || status=1; \
 	test $$status -eq 0
 
 # --------------------------- banned cells -------------------------
@@ -328,3 +334,21 @@ checks-metal: $(METAL_SRC)/patched
 	    CHECK_TILE_SIGNOFF=$(SPARE_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(METAL_TOP_SIGNOFF) \
 	    XPROP_RTL="$(METAL_RTL)" XPROP_NETLISTS="$(TILE_FIX_DIR)/synth.v $(TOP_METAL_DIR)/synth.v" \
 	    CHECK_BANNED="$(BUILD)/cpart_tile_spare/6_final.def $(BUILD)/cpart_metal/6_final.def"
+
+# And on the 1.2 GHz grade of both levels, on its own sources, scan
+# chains, constraints and limits
+FAST_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile_fast/report.json
+FAST_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart_fast/report.json
+
+checks-fast: $(FAST_SRC)/patched
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_fast \
+	    CHECK_TILE_DEF=$(TILE_FAST_DIR)/6_final.def CHECK_TOP_DEF=$(TOP_FAST_DIR)/6_final.def \
+	    CHECK_TILE_SPEF=$(TILE_FAST_DIR)/flow/results/asap7/cpart_tile/base/6_final.spef CHECK_TOP_SPEF=$(TOP_FAST_DIR)/6_final.spef \
+	    CHECK_TILE_SCAN=$(TILE_FAST_DIR)/scan_chains.txt CHECK_TOP_SCAN=$(TOP_FAST_DIR)/scan_chains.txt \
+	    CHECK_TILE_LEF=$(TILE_FAST_DIR)/abstract/cpart_tile.lef \
+	    CHECK_TILE_LIB=$(TILE_FAST_DIR)/abstract/cpart_tile_SS.lib \
+	    CHECK_SDC_func=$(TOP_FAST_SDC) \
+	    CHECK_TILE_LIMITS=signoff/cpart_tile_fast.limits.toml CHECK_TOP_LIMITS=signoff/cpart_fast.limits.toml \
+	    CHECK_TILE_SIGNOFF=$(FAST_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(FAST_TOP_SIGNOFF) \
+	    XPROP_RTL="$(FAST_RTL)" XPROP_NETLISTS="$(TILE_FAST_DIR)/synth.v $(TOP_FAST_DIR)/synth.v" \
+	    CHECK_BANNED="$(TILE_FAST_DIR)/6_final.def $(TOP_FAST_DIR)/6_final.def"

@@ -64,6 +64,9 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$::env(TOP_ROU
 if {[info exists ::env(TOP_ECO_SETUP_OPTIONS)]} {
   repair_timing -setup {*}$::env(TOP_ECO_SETUP_OPTIONS)
 }
+if {[info exists ::env(TOP_ECO_TRIM_HOOK)]} {
+  source $::env(TOP_ECO_TRIM_HOOK)
+}
 detailed_placement
 
 # Nets on new, resized or moved cells lose their wires and are routed
