@@ -297,12 +297,6 @@ bench-fix-tile: $(FIX_SRC)/patched
 bench-metal-top: $(METAL_SRC)/patched
 	signoff run signoff/cpart_metal.toml --only $(BENCH_FIX_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench-metal-top
 
-# The lock and design checks of the 1.2 GHz grade, whose bench is the
-# twice-patched one that bench-metal-top runs
-design-fast: $(FAST_SRC)/patched
-	signoff run signoff/cpart_tile_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-tile
-	signoff run signoff/cpart_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-top
-
 # ------------------------- early sign-off -------------------------
 
 # Constraints of each level against its limits, on the synthesized

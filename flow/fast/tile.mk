@@ -31,6 +31,14 @@ $(FAST_SRC)/patched: $(FAST_SRC)/sources.stamp
 
 fast-sources: $(FAST_SRC)/patched
 
+# The lock and design checks of both levels of the grade, whose bench is
+# the twice-patched one that bench-metal-top runs. The rule stands here,
+# after the sources' folder is named.
+.PHONY: design-fast
+design-fast: $(FAST_SRC)/patched
+	signoff run signoff/cpart_tile_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-tile
+	signoff run signoff/cpart_fast.toml --only lock,design -j 2 --out $(BUILD)/signoff/design-fast-top
+
 # ---------------------------- synthesis ---------------------------
 
 # The frozen script, with the grade's constraints, the kit update's
@@ -84,3 +92,8 @@ tile-fast-abstract: tile-fast
 
 tile-fast-clock-view: tile-fast-abstract
 	$(call tile_fast,tile-clock-view)
+
+# Hold paths of the grade's routed tile, with the page_valid branches
+.PHONY: fast-hold-paths
+fast-hold-paths:
+	$(call tile_fast,hold-paths-tile)
