@@ -28,6 +28,14 @@ configuration beat, in a core reset while the configuration beat waits
 for credit, in reserved pages, which carry no beat, or in the tile, which
 needs no change.
 
+The 1.2 GHz speed grade of release 1.4 was reviewed against the
+requirements, the plan of section 17 of the Thornbill-CPART Engine
+Specification and the release 1.3 layouts as built, and gave findings G1
+to G4 of section 3. That review found no failing case in the budget
+arithmetic at 833 ps, in the absolute column and line delays, in the
+credit round trip with or without added stages, in the SLVT share, in the
+IR sum under the new split, in the SRAM read path or in the crossings.
+
 1 Findings
 ==========
 
@@ -363,3 +371,70 @@ same form as section 1.
        (``eco/tb_metal.patch``): a write followed by a flush accepted after
        its acknowledge, and a flush accepted before the acknowledge
        followed by no page (Run 028, and the release run, Run 029)
+
+3 Speed Grade of 1.2 GHz
+========================
+
+The following table gives the findings of the release 1.4 review in the
+same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - On the updated kit the hand-off top's column inputs have +18.3 ps
+       at 909 ps, and the engine's share of the port falls from 291 to
+       215 ps, so up to 327 endpoints start near -58 ps. The input
+       registers already stand in the edge fence and the budget counts
+       from the mean clock arrival, so placement and skew alone cannot
+       close them.
+     - high
+     - The what-if times the group first. It shows that 71 ps of the
+       215 ps go to the derates on the top's insertion delay, with no
+       common path credited on a port path, and that each pin already
+       reaches only a D pin, so the planned RTL fallback does not apply.
+       The grade builds both trees of SLVT buffers from a strong root,
+       clocks the pin registers' gate one tree level early, and takes the
+       column flops and their input cells to SLVT, with hold padded in
+       SLVT (Thornbill-CPART Engine Specification, section 17.4).
+     - column input group of the what-if (Run 030), setup and hold of
+       ``cpart_fast`` with the port budgets (Run 031 and the release run,
+       Run 032)
+   * - G2
+     - The plan quoted the frozen tile's +19.2 ps, but the hand-off tile
+       has +8.1 ps on the updated kit, so the entry gates start near
+       -22 ps. The trunk also feeds the hold-critical write pointer, and
+       the hold repair once sized its port buffer down (Run 023).
+     - medium
+     - The baseline is restated from the updated kit (-22.3 ps, Run 030).
+       While hold is repaired, the trunk's nets and buffers from the port
+       to its first branch are held, so hold cells go on the branches
+       only. No RTL stage was needed.
+     - tile group of the what-if (Run 030), the ``page_valid`` entry gate
+       paths and the hold paths of ``cpart_tile_fast`` (Run 031), and the
+       throughput of the workload run
+   * - G3
+     - The plan kept the port delays absolute but scaled ``rst_n`` with the
+       period, from 454.5 to 416.5 ps, which breaks a chip that keeps its
+       reset net.
+     - medium
+     - ``rst_n`` keeps an input delay of 454.5 ps in ``func``, in the
+       grade's top limits and constraints, and the raw reset paths to the
+       column and line ports close in 351.5 ps.
+     - port budget check of ``rst_n`` in ``cpart_fast`` (Run 031, Run 032)
+   * - G4
+     - The plan let tile pins move while promising the same tile sites
+       and a floorplan comparison with release 1.3, which compares pins.
+     - low
+     - The tile pins stay as released. A pin moves only where a timing
+       report needs it, and is then the comparison's only listed
+       exception. No pin moved.
+     - ``scripts/floorplan_diff.py`` and the pin order comparison of both
+       levels against release 1.3 (``make fast-report``), and the
+       ``[frozen]`` pins and pin order of both grade configurations

@@ -32,7 +32,8 @@ The main figures of the engine are listed in the following table.
 =============================  ===============================================
 Item                           Value
 =============================  ===============================================
-Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C;
+                               1.2 GHz (833 ps) in the speed grade of section 17
 Throughput                     1 value per tile per cycle, 8 per cycle
 Tiles                          8 instances of one hardened ``cpart_tile``
 Partitions per tile            24 (``NUM_PARTITIONS``, 8 to 24 legal)
@@ -1465,13 +1466,14 @@ The ``signoff`` command judges the testbench on RTL and netlists,
 coverage and mutants, equivalence, clock-domain crossings, timing in both
 modes at ``SS`` and ``FF`` with extracted parasitics, electrical limits,
 placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
-It is configured in ``signoff/`` for each level of the five designs, in
-nine configurations: ``cpart_tile`` and ``cpart`` for the frozen design,
+It is configured in ``signoff/`` for each level of the six designs, in
+eleven configurations: ``cpart_tile`` and ``cpart`` for the frozen design,
 ``cpart_tile_eco`` and ``cpart_eco`` for the kit update ECO,
 ``cpart_tile_fix`` and ``cpart_fix`` for the functional ECO,
-``cpart_tile_spare`` and ``cpart_spare`` for the spare bases, and
+``cpart_tile_spare`` and ``cpart_spare`` for the spare bases,
 ``cpart_metal`` for the metal-only ECO, whose tile is the tile's spare
-base. In each design the tile runs first and the top reads its views. The project's own
+base, and ``cpart_tile_fast`` and ``cpart_fast`` for the 1.2 GHz grade
+(section 17). In each design the tile runs first and the top reads its views. The project's own
 checks cover the items in the following table, which the command does not
 measure.
 
@@ -1512,7 +1514,8 @@ Its scan chains are traced from the ECO's own layout netlists, so that
 the shift simulation takes the chain lengths and polarity that the ECO
 left. ``make checks-spare`` runs the same checks on the spare bases, and
 ``make checks-metal`` on the metal-only ECO. Their scan chains are those of the functional ECO,
-because a spare flop is in no chain.
+because a spare flop is in no chain. ``make checks-fast`` runs them on
+the 1.2 GHz grade, with its own sources, chains, constraints and limits.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels on the main testbench, ``--only lock,design,bench`` of
@@ -1529,3 +1532,201 @@ floorplan checks. The full build to GDS of both levels of all five
 designs, with the whole sign-off and the checks above, runs outside CI. A
 target that is not met yet is listed with its figure in
 ``signoff/pending``.
+
+17 Speed Grade of 1.2 GHz
+=========================
+
+Release 1.4 adds a speed grade that runs the engine at 1.2 GHz (833 ps).
+It is the function of release 1.3 laid out afresh at both levels on the
+updated kit, and a drop-in for the chip: outline, top pins and pin
+order, tile sites, SRAM placement, channels and tile pins are those of
+release 1.3. The designs of releases 1.0 to 1.3 stay as released.
+
+17.1 Names and Sources
+----------------------
+
+The grade's levels build into ``build/cpart_tile_fast/`` and
+``build/cpart_fast/`` and are signed off by
+``signoff/cpart_tile_fast.toml`` and ``signoff/cpart_fast.toml``, each of
+which includes the locked limits file of its own name. Modules,
+instances, clocks, modes, corners and ports are those of sections 2 to 4.
+The sources are the twice-patched copy of release 1.3 (``rtl/`` with
+``eco/rtl.patch`` and ``eco/rtl_metal.patch`` applied, and the testbench
+with both testbench patches), so ``REVISION`` reads 2 and a host sees no
+difference of function. The grade needed no RTL change of its own.
+
+The layout runs the stages of the 1.1 GHz flow (``flow/tile/``,
+``flow/top/``) with a settings file of the grade
+(``flow/fast/tile_config.mk``, ``flow/fast/top_config.mk``) that reads the
+1.1 GHz one first and changes only what the grade needs. The grade's own
+hooks stand in ``flow/fast/``.
+
+17.2 Clocks and Budgets
+-----------------------
+
+The core clock is 833 ps in ``func``. ``reg_clk`` stays at 4.0 ns and
+shift at 10 ns on both clocks, with the same uncertainty, derates and
+SRAM derate as section 3. The external delays of the top's ports stay at
+their absolute values, as they are set by wires across the die and by
+the neighbours' registers. ``rst_n`` keeps an input delay of 454.5 ps,
+half of the 1.1 GHz period, because the chip keeps its reset net. The
+engine's share of each port path follows in the following table.
+
+====================================  =========================  =========  =========
+Path                                  Derivation at 833 ps       1.1 GHz    1.2 GHz
+====================================  =========================  =========  =========
+``col_*`` pins to input registers     833 - 591 - 27             291 ps     215 ps
+``col_ready`` register to pin         833 - 591 - 27             291 ps     215 ps
+``line_*`` paths at the east pins     833 - 410 - 27             472 ps     396 ps
+``reg_*`` pins, on ``reg_clk``        4000 - 2000 - 27           1973 ps    1973 ps
+``rst_n`` to port registers           833 - 454.5 - 27           427 ps     351.5 ps
+Scan ports in ``func``                833 x 0.5 - 27             427 ps     390 ps
+Tile input pin to tile register       833 x 0.4 - 27             337 ps     306 ps
+Top register to tile input pin        833 x 0.6                  545 ps     500 ps
+Packer update loop                    833 - 27                   882 ps     806 ps
+``clk`` to ``reg_clk`` crossings      one core period            909 ps     833 ps
+====================================  =========================  =========  =========
+
+The tile boundary keeps its split of 40% to the tile and 60% to the top.
+The first placed timing gave no reason to move it: the tile's worst
+boundary path, ``page_valid`` into the FIFO entry gates, met it once the
+hold repair stayed off the trunk (section 17.4).
+
+17.3 Kit
+--------
+
+The grade is built on the updated kit from synthesis on. Synthesis,
+placement, the clock tree and every repair bar every xp33 cell and
+``XOR2xp5`` and ``XNOR2xp5`` in every Vt (``flow/fast/dont_use.tcl``,
+added to the project's own list). The scaled layer RC of section 12,
+derived at build time by ``scripts/kit_update.py``, is the wire model of
+synthesis and of every layout stage from the first placement on, and its
+extraction rules are used by the layout's extraction and at every
+sign-off corner. There is no kit update ECO stage, and the banned-cell
+check runs on both levels.
+
+17.4 Closure
+------------
+
+Run 030 timed release 1.3's hand-off unchanged at 833 ps. The tile
+missed by up to 61.3 ps in the packer loop and the unpack window and by
+22.3 ps at the ``page_valid`` entry gates, and the top by up to 57.7 ps
+on 329 column input endpoints. The levers of the plan were taken in its
+order, each from a report, as the following table gives.
+
+========================  ==================================================  ===========
+Lever                     Use and report                                      Run
+========================  ==================================================  ===========
+Vt                        SLVT is offered to synthesis at 833 ps with the     030, 031
+                          kit update's RC. The packer loop, unpack window
+                          and dispatch paths closed in synthesis and
+                          placement. The column input flops and the cells
+                          of their input paths are taken to SLVT on the
+                          routed top, where the SLVT flop takes about 6 ps
+                          less setup time and SLVT delay cells take 1.65 to
+                          1.7 times their ``FF`` delay at ``SS``, where LVT
+                          takes 1.75 to 2.0
+Sizing and buffering      the flow's repairs, with the hold repair kept off   031
+                          the ``page_valid`` trunk: while hold is repaired,
+                          the trunk's nets and buffers from the port to its
+                          first branch are held, so hold cells go on the
+                          write pointer branch only
+Placement                 unchanged from the 1.1 GHz flow, which already      031
+                          places the column registers beside their pins
+Clock tree                both trees of SLVT buffers from a ``BUFx24`` root,  031
+                          which took the top's insertion delay at ``SS``
+                          from about 630 to 460 ps and the tile's port
+                          registers from 189 to 160 ps. The column pin
+                          registers' clock gate is taken one level up the
+                          tree, which clocks them about 28 ps before the
+                          mean arrival at ``SS``, within the 41.65 ps port
+                          skew limit
+RTL                       not used                                            \-
+========================  ==================================================  ===========
+
+The column inputs set the grade's limit. The budget of their port paths
+counts from the late clock arrival of the reference register and takes
+the early arrival of the capture register, and no common clock path is
+credited on a port path, so the derates on the insertion delay take
+about 40 ps of the 215 ps at ``SS`` and 27 ps at ``FF``. The hold cells
+that cover the ``FF`` side cost about twice their delay at ``SS``. The
+smaller insertion delay and the early clock gate widen that window, and
+the routed repair of the top pads it evenly: it takes the hold cells of
+the column input paths out, reads the port delays from each corner's own
+reference register as sign-off does, pads hold again to 4 ps in SLVT and
+then repairs setup with that hold margin kept. The layout tool's own
+reading of these paths, with one reference register for both corners,
+was 14 ps below sign-off's setup, and repairs on it left misses of up to
+8.6 ps (Run 031).
+
+The planned RTL fallbacks were not needed. Each ``col_*`` pin already
+reaches only the D pin of a flop, and the ``page_valid`` paths closed by
+the hold rule above, so the credit round trip of section 8.3 stays at 4
+and 6 cycles against the 16 cycles of work that two 32-bit beats leave.
+
+17.5 Floorplan, Power and Spares
+--------------------------------
+
+Outline, SRAM placement, tile pins, die, tile sites, channels, spine,
+edge columns, top pins and pin order are those of release 1.3, and the
+power grids and IR feed points are unchanged. ``make fast-report``
+compares both levels' final DEFs with release 1.3's spare bases by
+``scripts/floorplan_diff.py`` and the pin orders of both levels, and no
+pin moved.
+
+The 3% IR limit per rail is shared out again from the measured drops. At
+1.1 GHz the hand-off tile dropped 0.30% and 0.31% against its 1.0% and
+the top 1.61% and 1.77% against its 2.0%, 2.08% together. The grade's
+dynamic power is about 10% higher and its SLVT cells leak more, so the
+top, whose share was nearly used, takes 2.2% and the tile 0.8%, which
+still leaves the tile more than twice its measured drop. The project's
+own check adds both levels' drops against 3%.
+
+Spare cells follow section 14: the same mix and regions, placed in the
+placement stage after detailed placement and fixed there, before the
+clock tree, so that no spare is in a chain or a tree. Their tie nets are
+routed with the design. The spare script of section 14 runs in the
+stage on the placed database. The following table gives the spares of
+the final layouts.
+
+==========================================  ===============  ===============
+Item                                        Tile             Top
+==========================================  ===============  ===============
+Clusters                                    42               49
+Share of the placed standard-cell area      1.50%            1.65%
+Cluster pitch                               13.0 um          28.9 um
+Greatest distance, register to cluster      15.3 um          30.0 um
+Delay of one spare gate with its detour     62.3 ps          112.5 ps, not
+at ``SS``                                                    measured
+Endpoints with less setup slack             26, all in       361, 331 in
+than that delay                             ``u_fifo``       ``u_col_in``
+==========================================  ===============  ===============
+
+The tile's spare delay was measured on the grade's tile by
+``make fast-spare-delay``: the ``OAI22xp5`` spare of the cluster nearest
+the register farthest from any cluster (21.5 um in x plus y) was spliced
+before that register in a scratch copy, routed and extracted, and added
+62.3 ps rising and 62.1 ps falling at ``SS`` with 32.1 um of detour. The
+router took about 10 um of that detour on M5, which a metal-only change
+held to M2 to M4 cannot, so the figure can be a few ps low. ``OR2x2``
+added 52.9 ps and ``INVx2`` 37.5 ps. The top's figure is still release
+1.3's. ``make fast-spare-paths`` lists the endpoints below these delays,
+which a metal-only change cannot serve.
+
+17.6 Sign-Off
+-------------
+
+Each level of the grade is signed off with every check of the 1.1 GHz
+design at the grade's limits. The project's own checks run on the grade
+as ``make checks-fast``: the scan shift through all 40 chains, the
+four-state reset run, flat timing across the hierarchy, the SLVT share,
+the boundary clock arrival, the IR sum of both levels and the banned
+cells. ``make fast-report`` adds the spare report and the floorplan and
+pin order comparison with release 1.3. Power at ``TT`` with the workload
+is reported beside release 1.3's in the README.
+
+``make signoff`` builds all six designs and runs the eleven
+configurations, four runs at once and no more than three of them top
+runs, because five top runs held more than the machine's 47 GB (Run
+029). It writes the peak memory of each run to
+``build/signoff_inputs/memory.txt``.
