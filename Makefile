@@ -414,7 +414,8 @@ ci:
 # five threads a run, the tile ahead of the top in each, as the top's
 # levels check reads the tile's run. Four runs go at once and three top
 # runs at most: five top runs held more than the machine's 47 GB, and the
-# kernel ended two of them (Run 029). The peak memory of each run is
+# kernel ended two of them (Run 029). The third top run starts only once
+# the tile runs have ended. The peak memory of each run is
 # written to build/signoff_inputs/memory.txt. Every run is made, each
 # writes build/signoff/NAME/, and the target fails if any of them failed.
 #
@@ -455,13 +456,20 @@ SIGNOFF_EXTRA_cpart_fast      := $(FIX_PATCHES) $(METAL_PATCHES) $(wildcard eco/
 
 # A run waits for a free slot of its kind, a lock file that its shell
 # holds until the run ends, so that no more top runs go at once than the
-# machine's memory holds (Run 029).
+# machine's memory holds (Run 029). The last top slot opens only once
+# every tile run has its verdict: a top run's processes held up to
+# 17.5 GB and a tile run's up to 11.9 GB (Run 032).
 SIGNOFF_SLOTS_tile ?= 4
 SIGNOFF_SLOTS_top  ?= 3
+SIGNOFF_TILE_VERDICTS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(findstring tile,$(config)), \
+                          $(SIGNOFF_STAMPS)/$(config)/verdict.txt))
 
 signoff_slot = mkdir -p $(SIGNOFF_STAMPS); slot=; \
                while test -z "$$slot"; do \
                    for n in $$(seq $(SIGNOFF_SLOTS_$(1))); do \
+                       if test $(1) = top && test $$n = $(SIGNOFF_SLOTS_top); then \
+                           ls $(SIGNOFF_TILE_VERDICTS) > /dev/null 2>&1 || continue; \
+                       fi; \
                        exec 9> $(SIGNOFF_STAMPS)/$(1)_slot_$$n.lock; \
                        if flock -n 9; then slot=$$n; break; fi; \
                        exec 9>&-; \
