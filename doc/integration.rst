@@ -16,6 +16,9 @@ and the scan ports on the south edge. The ports and their protocols are
 given in the Thornbill-CPART Interface Description, and the floorplan in
 section 9 of the Thornbill-CPART Engine Specification.
 
+Release 1.4 adds a sixth design, the 1.2 GHz speed grade of section 13,
+which is laid out afresh and changes none of the five below.
+
 Release 1.3 is delivered as five designs: the frozen design on the
 installed kit, the kit update ECO, the functional ECO of release 1.2,
 which is made on the routed databases of the kit update ECO, the spare
@@ -397,14 +400,15 @@ sum is pessimistic.
 ================
 
 The Makefile's default target, ``make`` or ``make views``, lays out both
-levels of the five designs where their inputs have changed and collects
+levels of the six designs where their inputs have changed and collects
 the views of the engine into ``build/views/``, with a ``SHA256SUMS`` list.
 The views of the frozen design stand at the top of that folder, those of
 the kit update ECO under ``eco/`` and those of the functional ECO under
 ``fix/``, each with the same names (``fix/cpart/cpart.gds`` and so on).
 The ``fix/`` views are the hand-off views of release 1.2. The hand-off
 views of release 1.3, the top's metal-only ECO with the tile's spare
-base, stand under ``metal/``, and the spare bases under ``spare/``. The views are listed in the following
+base, stand under ``metal/``, the spare bases under ``spare/`` and the
+1.2 GHz grade under ``fast/``. The views are listed in the following
 table.
 
 ==============  =====================================  ==================================================
@@ -687,3 +691,64 @@ Masks changed                              M1, V1, M2, V2, M3, V3, M4
 The outline, pins and pin order, SRAM placement and floorplan are those
 of release 1.1, and the base layers, V4 and the layers from M5 up are
 those of the top's spare base. The scan chains are those of section 10.
+
+13 Speed Grade of 1.2 GHz
+=========================
+
+Release 1.4 adds a speed grade of the engine for a core clock of 1.2 GHz
+(833 ps). It is a new layout of both levels on the updated kit with the
+function of release 1.3, so a host sees no difference and ``REVISION``
+reads 0x0000_0002. The grade is a drop-in for the release 1.3 hand-off
+design, as given in the following table.
+
+===================================  ================================================
+Item                                 1.2 GHz grade against release 1.3's hand-off
+===================================  ================================================
+Outline, tile sites, channels        equal (649.044 um by 238.680 um)
+Top pins and pin order               equal, by ``scripts/floorplan_diff.py`` and the
+                                     pin order files (``make fast-report``)
+Tile pins, pin order, SRAMs          equal, no pin moved
+Power grid and IR feed points        equal
+Layers                               tile M1 to M6, top M1 to M7, M8 and M9 power
+Port delays of the neighbours        equal and absolute: ``col_*`` 591 ps, ``line_*``
+                                     410 ps, ``reg_*`` 2.0 ns, ``rst_n`` 454.5 ps
+Core clock                           833 ps in ``func``; ``reg_clk`` and shift as
+                                     before
+IR share                             tile 0.8%, top 2.2%, 3% together
+===================================  ================================================
+
+A neighbour sees the same pins and the same external budgets, and only
+the period changes. The column reader must meet its 591 ps at 833 ps,
+and the write engine its 410 ps. The chip's reset net keeps its 454.5 ps
+to ``rst_n``. The column pin registers are clocked 25 ps before
+the mean arrival at ``SS`` on purpose, within the port skew limit of 5%
+of the period, which a neighbour's own timing against the engine's
+reference register need not know of.
+
+The grade's views are built by ``make views`` under ``build/views/fast/``
+in the same form as section 8: GDS with the tile merged, LEF, Liberty at
+``SS``, ``TT`` and ``FF`` written one corner a session, the routed
+netlist, SPEF, the stand-alone SDC of each mode and the pin order of
+each level. The tile's LEF is the grade's own, with the same pins as
+release 1.3's. The chip must take all views of one design together,
+because the grade's tile views hold the grade's insertion delay, which
+the grade's top was balanced against.
+
+Power at ``TT`` with the workload is given in the following table (Run
+032), beside release 1.3's hand-off design, whose layouts the same run
+rebuilt unchanged. The SRAMs are taken at 3 mW each, so the figures are
+estimates. The top's leakage share counts its own leakage and that of
+its eight tiles.
+
+==============================  ===============  ===============
+Item                            Release 1.3      1.2 GHz grade
+==============================  ===============  ===============
+Tile                            30.40 mW         31.90 mW
+Top with its eight tiles        262.3 mW         277.2 mW
+Leakage share, tile             1.85%            1.83%
+Leakage share, top with tiles   1.74%            1.71%
+==============================  ===============  ===============
+
+The grade's SLVT cells (2.9% of the tile's cells and 10.6% of the top's)
+leave the leakage share as it was, and the power rises by 5% to 6% with
+the clock rate of 9% more.

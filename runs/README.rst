@@ -48,19 +48,25 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 027   Spare cells of both levels         partial sign-off  +8.1       0         +10.3      \-             0      42 and 36 clusters
 028   Metal-only ECO of the top          ECO stage         +29.3      0         \-         \-             \-     4 spares, 13 nets
 029   Clean make signoff, release 1.3    sign-off          +8.1       0         +7.2       \-             0      nine configurations PASS
+030   What-if of release 1.3 at 833 ps   reports           -61.3      -26977.8  +7.2       \-             \-     957 flat endpoints miss
+031   Layout of the 1.2 GHz grade        partial sign-off  +0.7       0         +1.0       \-             0      14 top trials, tile PASS
+032   Clean make signoff, release 1.4    sign-off          +0.7       0         +1.0       \-             0      eleven configurations PASS
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 015, 019, 022, 025, 027 and 029 give the sign-off command's figures, from the whole runs
+Runs 010 to 015, 019, 022, 025, 027, 029 and 032 give the sign-off command's figures, from the whole runs
 on the layouts of Runs 007 and 008 and their later passes. Runs 020,
 023 and 026 measured released layouts and changed nothing. Run 027's
 figures are the tile spare base's, and Run 028's slack is the worst
 through the rewired pins in the stage's own timing. Run 021's slack
 is that of the top's partial sign-off runs (slack, electrical,
-equivalence) on its kept layout.
+equivalence) on its kept layout. Run 030's figures are the flat what-if
+of release 1.3's hand-off at 833 ps, and Run 031's those of the 1.2 GHz
+top's last trial (slack, clocks, electrical). Run 032's figures are the
+1.2 GHz top's.
 Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
 DRC count is the one rule outside the stock classes, all inside the

@@ -12,7 +12,7 @@ one set of pins and one floorplan. Release 1.0 is the frozen design and
 its kit update ECO, release 1.1 rebuilds both with fewer hold buffers,
 release 1.2 adds a functional ECO on the kit update databases, and
 release 1.3 adds spare cells to both levels and a metal-only ECO at the
-top. Each release is named by its commit, and the repository holds no
+top, and release 1.4 adds a 1.2 GHz grade laid out afresh. Each release is named by its commit, and the repository holds no
 tag. This record keeps the figures of each release and the known
 weaknesses in full. The runs that produced them have their own records
 in this folder.
@@ -30,6 +30,13 @@ The releases are given in the following table.
      - Commit
      - Run
      - Content
+   * - 1.4
+     - ``e11c02a``
+     - 032
+     - the 1.2 GHz speed grade of both levels (``cpart_tile_fast`` and
+       ``cpart_fast``), laid out afresh on the updated kit from the
+       twice-patched sources at 833 ps, a drop-in for release 1.3's
+       hand-off design (Runs 030 and 031); earlier designs unchanged
    * - 1.3
      - ``2313f35``
      - 029
@@ -638,3 +645,319 @@ The spare stage removes every filler and places fillers again after the
 spares, where the plan asks only for those where spares go. The
 ``[frozen]`` check does not count fillers, and the fillers of the spare
 bases were not compared with the functional ECO's one by one (Run 027).
+
+6.21 Column Inputs of the 1.2 GHz Grade Close by About 1 ps
+------------------------------------------------------------
+
+The column inputs' window between setup at ``SS`` and hold at ``FF`` is
+215 ps less the derates on the top's insertion delay, which no common
+path credits on a port path, and the hold cells that cover the ``FF`` side
+cost about twice their delay at ``SS``. The grade closes it with SLVT
+clock trees, the pin registers' gate one tree level early, SLVT flops and
+cells and a routed repair that pads hold afresh and trims it where setup
+is short. Sign-off reads +0.7 ps of setup and +1.0 ps of hold on
+these paths (Runs 031 and 032). A change of the top's tree, of its
+placement or of the tools can reopen them, and fourteen trials moved the
+worst of them between -8.6 and +0.7 ps (Run 031).
+
+6.22 The Layout Tool's Reading of Port Paths
+--------------------------------------------
+
+In one session with both corners, the layout tool takes one reference
+register for the port delays of both corners, and it read the column
+inputs' setup 13.7 ps below sign-off's. The grade's routed repair of the
+top reads the port delays again from each corner's own reference
+register and comes within 1 ps of sign-off. The stages before it, and
+all stages of the 1.1 GHz designs, keep the single reference (Run 031).
+
+6.23 The page_valid Trunk Rule Holds for One Repair
+---------------------------------------------------
+
+The hold repair of the grade's clock tree stage holds the ``page_valid``
+trunk, as review G2 asks, but the repair of the global route stage does
+not read that rule, and it sized the trunk's port buffer ``input328``
+from ``BUFx6f`` SLVT to the delay cell ``HB1xp67`` LVT (58.6 ps at
+``SS``). The entry gates still meet setup by 21.3 ps (Runs 031 and 032).
+
+6.24 Spare Delay of the 1.2 GHz Grade
+-------------------------------------
+
+The spare delay was measured in the grade's tile (62.3 ps for the
+``OAI22xp5`` spare with a 32.1 um detour), for one register, and the
+router took about 10 um of the detour on M5, which a metal-only change
+held to M2 to M4 cannot. The top's figure is still release 1.3's
+112.5 ps, not measured on the grade's top (Engine Specification,
+section 17.5).
+
+
+7 Results of Release 1.3
+========================
+
+The figures of release 1.3's frozen design and hand-off design are given
+in the following table. The hand-off design's tile is the spare base
+``cpart_tile_spare`` and its top the metal-only ECO ``cpart_metal``. The
+frozen figures are those of Run 025 and the hand-off figures those of
+Run 029 at commit ``2313f35``. Figures are the sign-off command's unless
+the own check is named. Paths through the SRAM rest on its typical-only
+timing view with a 10% derate, and its power is taken at the
+specification's 3 mW, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Frozen tile
+     - Frozen top
+     - Hand-off tile
+     - Hand-off top
+   * - Setup at ``SS``, ``func``
+     - slack >= 0 at 909 ps
+     - +19.2 ps
+     - +29.2 ps
+     - +8.1 ps
+     - +18.3 ps
+   * - Setup at ``SS``, ``shift``
+     - slack >= 0 at 10 ns
+     - +3.66 ns
+     - +4.58 ns
+     - +3.64 ns
+     - +4.58 ns
+   * - Hold at ``FF``, both modes
+     - slack >= 0
+     - +5.6 ps
+     - +8.5 ps
+     - +10.3 ps
+     - +7.2 ps
+   * - Flat timing across the hierarchy (own check)
+     - slack >= 0
+     -
+     - setup +30.9 ps, hold +7.7 ps
+     -
+     - setup +5.6 ps, hold +5.9 ps
+   * - Throughput, ``workload`` run
+     - >= 7.6 values per cycle
+     - 7.92
+     - 7.92
+     - 7.92
+     - 7.92
+   * - Static IR drop, VDD and VSS
+     - tile <= 1.0%, top <= 2.0%
+     - 0.30%, 0.32%
+     - 1.60%, 1.76%
+     - 0.30%, 0.31%
+     - 1.61%, 1.77%
+   * - IR drop of both levels (own check)
+     - <= 3% per rail
+     -
+     - 2.08%
+     -
+     - 2.08%
+   * - Power at ``TT``, workload
+     - reported
+     - 30.13 mW
+     - 259.2 mW with the tiles
+     - 30.40 mW
+     - 262.3 mW with the tiles
+   * - SLVT share of cells (own check)
+     - <= 32% per level
+     - 0.7%
+     - 8.1%
+     - 0.8%
+     - 7.9%
+   * - Port-register clock skew
+     - within 45 ps of the mean
+     - 5.9 ps
+     - 10.2 ps
+     - 6.4 ps
+     - 12.0 ps
+   * - Tile boundary clock arrival (own check)
+     - within 45 ps of the mean
+     -
+     - 17.0 ps
+     -
+     - 17.6 ps
+   * - Clock slew at ``TT``
+     - <= 60 ps
+     - 24.2 ps
+     - 36.9 ps
+     - 29.7 ps
+     - 37.7 ps
+   * - Die area (goal)
+     - tile <= 13,710 um2, top <= 154,914 um2
+     - 13,710 um2
+     - 154,914 um2
+     - 13,710 um2
+     - 154,914 um2
+   * - Placed cells
+     - tile plan 24,000, top plan 16,000
+     - 23,917
+     - 33,461
+     - 25,827
+     - 34,385
+   * - Banned cells of the kit update (own check)
+     - 0 at both levels
+     -
+     -
+     - 0
+     - 0
+   * - Outline, pins, SRAMs, top floorplan
+     - equal to the frozen design
+     -
+     -
+     - equal, LEF byte-equal
+     - equal, LEF byte-equal
+   * - Spare cells, share of placed cell area
+     - 1% to 2%
+     -
+     -
+     - 1.46%, 42 clusters
+     - 1.20%, 36 clusters
+   * - Cells moved or resized by the spare stage
+     - 0
+     -
+     -
+     - 0, 0
+     - 0, 0
+   * - Cells added, removed, moved or resized by the metal-only ECO
+     - 0
+     -
+     -
+     -
+     - 0, 0, 0, 0
+   * - Masks changed by the metal-only ECO
+     - M1 to M4, V1 to V3
+     -
+     -
+     -
+     - M1 to M4, V1 to V3; V4 to M9 and base layers held
+   * - Equivalence of the metal-only ECO
+     - proved, failing against release 1.2
+     -
+     -
+     -
+     - proved; NOT-EQUIVALENT to release 1.2
+   * - DRC, LVS
+     - no marker beyond a stock block's
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Coverage, lines and branches
+     - >= 90%
+     - 99.6%, 99.5%
+     - 99.7%, 99.7%
+     - 99.6%, 99.5%
+     - 99.7%, 99.7%
+   * - Mutants caught, all and control
+     - >= 85%, >= 70%
+     - 100%, 100%
+     - 93.3%, 95%
+     - 100%, 100%
+     - 93.3%, 95%
+   * - Scan shift through every chain (own check)
+     - all 40 chains
+     - 4 chains
+     - 40 chains
+     - 4 chains
+     - 40 chains
+   * - Four-state reset run (own check)
+     - no control output unknown
+     -
+     - pass
+     -
+     - pass
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+6.25 A Slot Held by Hand in the Release Run
+-------------------------------------------
+
+In the release run of release 1.4 (Run 032), a top run's processes were
+seen at 16 GB while four tile runs went, so a process outside the call
+held the third top slot from 06:42 to 07:02 UTC, until every tile run
+had its verdict, and two top runs went at once until then. The Makefile
+after the release commit opens the third top slot only once every tile
+run has its verdict, which that call did not yet do by itself.
+
+8 Release 1.4
+=============
+
+Release 1.4's commit, ``e11c02a``, is the one at which the clean ``make
+signoff`` of Run 032 was made from an empty ``build/``. It built all six
+designs and gave SIGNOFF PASS at all eleven configurations in that one
+call, and every own check passed on the six designs. The nine final DEFs
+of releases 1.1 to 1.3 came out byte for byte, and the grade's two DEFs
+equal those of the last trial of Run 031. The commits after it change
+documents, records, CI and the Makefile's slot rule, none of the grade's
+layouts.
+
+The release's own targets are given in the following table (Runs 030 to
+032). The grade's figures against release 1.3's hand-off design are in
+the README's targets table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.4
+     - Met
+   * - Setup at ``SS``, ``func``, 833 ps; shift at 10 ns; hold at ``FF``, both modes
+     - slack >= 0 at tile, top and flat
+     - tile +21.3 ps, +3.69 ns, +3.3 ps; top +0.7 ps, +4.65 ns, +1.0 ps;
+       flat +3.6 ps and +3.6 ps
+     - yes
+   * - Port budgets
+     - ``col_*`` 591 ps, ``line_*`` 410 ps, ``reg_*`` 2.0 ns, ``rst_n`` 454.5 ps
+     - as locked, in ``cpart_fast``'s constraints, met
+     - yes
+   * - SLVT share
+     - at most 32% per level
+     - 2.9% tile, 10.6% top
+     - yes
+   * - Static IR drop per rail
+     - tile <= 0.8%, top <= 2.2%, sum <= 3%
+     - tile 0.31%, 0.33%; top 1.70%, 1.86%; sum 2.19%
+     - yes
+   * - Throughput, workload run
+     - >= 7.6 values per cycle
+     - 7.92
+     - yes
+   * - Banned cells of the kit update
+     - 0 at both levels
+     - 0, 0
+     - yes
+   * - Outline, top pins and order, tile sites, SRAMs, tile pins
+     - equal to release 1.3, or each moved pin listed
+     - 0 differences at both levels, pin orders equal, no pin moved
+     - yes
+   * - Spare cells
+     - 1% to 2% per level
+     - tile 1.50% (42 clusters), top 1.65% (49 clusters)
+     - yes
+   * - Power at ``TT``, workload
+     - reported beside release 1.3's, with the leakage share
+     - tile 31.90 mW (1.83%), top with tiles 277.2 mW (1.71%); release 1.3
+       30.40 mW (1.85%) and 262.3 mW (1.74%)
+     - yes
+   * - Release 1.3's nine final DEFs
+     - rebuilt byte for byte
+     - ``fec47957ded5``, ``dd25303397d8``, ``97b1a287d2b1``,
+       ``5429569e5f62``, ``c893d135b5cb``, ``a045a8594e78``,
+       ``18f7da89e683``, ``48fea3d9b5b4``, ``3d9a11222349``
+     - yes
+   * - CI
+     - within 20 minutes in a clean clone, with the lock and design checks
+       of the two new configurations
+     - 16 of 16 steps in 13.0 min at ``46ff66f``
+     - yes
+   * - One call of ``make signoff``
+     - SIGNOFF PASS at all eleven configurations
+     - all eleven, 191 min, peak 38.6 GB of the machine, with the slot
+       held by hand of section 6.25
+     - yes, with 6.25

@@ -29,6 +29,21 @@ cpart_eco,setup_slack_ns,0.018296
 cpart_eco,synth_cells,21106
 cpart_eco,timed_endpoints,38536
 cpart_eco,wire_length_um,809027
+cpart_fast,bench_values_per_cycle,7.92
+cpart_fast,bench_wide_values_per_cycle,7.75
+cpart_fast,cell_area_um2,4911.84
+cpart_fast,core_area_um2,154430
+cpart_fast,die_area_um2,154914
+cpart_fast,excepted_endpoints,308
+cpart_fast,exceptions,18
+cpart_fast,hold_slack_ns,0.000957
+cpart_fast,max_delays_ns,10.833
+cpart_fast,period_ns,0.833
+cpart_fast,power_mw,277.166
+cpart_fast,setup_slack_ns,0.000743
+cpart_fast,synth_cells,21503
+cpart_fast,timed_endpoints,38544
+cpart_fast,wire_length_um,811102
 cpart_fix,bench_values_per_cycle,7.92
 cpart_fix,bench_wide_values_per_cycle,7.75
 cpart_fix,cell_area_um2,4927.7
@@ -102,6 +117,20 @@ cpart_tile_eco,setup_slack_ns,0.00755
 cpart_tile_eco,synth_cells,19975
 cpart_tile_eco,timed_endpoints,37678
 cpart_tile_eco,wire_length_um,173941
+cpart_tile_fast,bench_values_per_cycle,7.92
+cpart_tile_fast,bench_wide_values_per_cycle,7.75
+cpart_tile_fast,cell_area_um2,4680.47
+cpart_tile_fast,core_area_um2,13040.8
+cpart_tile_fast,die_area_um2,13709.5
+cpart_tile_fast,excepted_endpoints,0
+cpart_tile_fast,exceptions,2
+cpart_tile_fast,hold_slack_ns,0.003332
+cpart_tile_fast,period_ns,0.833
+cpart_tile_fast,power_mw,31.9017
+cpart_tile_fast,setup_slack_ns,0.021303
+cpart_tile_fast,synth_cells,20153
+cpart_tile_fast,timed_endpoints,37682
+cpart_tile_fast,wire_length_um,170329
 cpart_tile_fix,bench_values_per_cycle,7.92
 cpart_tile_fix,bench_wide_values_per_cycle,7.75
 cpart_tile_fix,cell_area_um2,4746.39
