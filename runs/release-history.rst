@@ -954,7 +954,7 @@ the README's targets table.
    * - CI
      - within 20 minutes in a clean clone, with the lock and design checks
        of the two new configurations
-     - 16 of 16 steps in 13.0 min at ``46ff66f``
+     - 16 of 16 steps in 11.6 min at ``af188a3`` (13.0 min at ``46ff66f``)
      - yes
    * - One call of ``make signoff``
      - SIGNOFF PASS at all eleven configurations

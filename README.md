@@ -98,8 +98,8 @@ same layouts, and the whole target was not run for this release.
 Open: the weaknesses below. The figures of this README come from Run 032
 at `e11c02a`, and those of release 1.3 from Run 029 at `2313f35`.
 
-CI (`make ci`) passed 16 of 16 steps in 13.0 minutes in a clean clone at
-`46ff66f`, whose layout sources are the release commit's.
+CI (`make ci`) passed 16 of 16 steps in 11.6 minutes in a clean clone at
+`af188a3`, whose layout sources are the release commit's.
 
 Known weaknesses, each in full in the Release History, section 6:
 
