@@ -188,6 +188,7 @@ FLAT_INPUTS    = $(CHECKS)/tile/netlist.v $(CHECKS)/top/netlist.v scripts/flat_d
 
 # Mode, corners, script, report, and the constraints unless the mode's SDC
 flat_run = FLAT_MODE=$(1) FLAT_CORNERS="$(2)" FLAT_REPORT=$(4) FLAT_SKEW_LIMIT=$(BOUNDARY_SKEW_PS) \
+           FLAT_SKEW_SHARE=$(BOUNDARY_SKEW_SHARE) \
            FLAT_LIBS_SS="$(call check_libs,SS)" FLAT_LIBS_FF="$(call check_libs,FF)" \
            FLAT_TILE_NETLIST=$(CHECKS)/tile/netlist.v FLAT_TOP_NETLIST=$(CHECKS)/top/netlist.v \
            FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -226,10 +227,14 @@ check-flat-timing: $(CHECKS)/flat/timing.txt
 
 # SLVT share of each level's latest layout, clock arrival at the port
 # and tile boundary registers after the clock tree, and the IR drop
-# figures of each level's sign-off run against the level's share.
-SLVT_LIMIT_PCT     := 32
-IR_LIMIT_PCT       := 3.0
-BOUNDARY_SKEW_PS   := 45
+# figures of each level's sign-off run against the level's share. The
+# boundary limit is 5% of the clk period, 45 ps at 909 ps (rounded down)
+# and 41.65 ps at 833 ps, and the check fails a limit above that share
+# of the period in the constraints that it reads.
+SLVT_LIMIT_PCT      := 32
+IR_LIMIT_PCT        := 3.0
+BOUNDARY_SKEW_PS    ?= 45
+BOUNDARY_SKEW_SHARE := 0.05
 CHECK_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile/report.json
 CHECK_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart/report.json
 
@@ -341,7 +346,7 @@ FAST_TILE_SIGNOFF ?= $(BUILD)/signoff/cpart_tile_fast/report.json
 FAST_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpart_fast/report.json
 
 checks-fast: $(FAST_SRC)/patched
-	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_fast \
+	@$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_fast BOUNDARY_SKEW_PS=41.65 \
 	    CHECK_TILE_DEF=$(TILE_FAST_DIR)/6_final.def CHECK_TOP_DEF=$(TOP_FAST_DIR)/6_final.def \
 	    CHECK_TILE_SPEF=$(TILE_FAST_DIR)/flow/results/asap7/cpart_tile/base/6_final.spef CHECK_TOP_SPEF=$(TOP_FAST_DIR)/6_final.spef \
 	    CHECK_TILE_SCAN=$(TILE_FAST_DIR)/scan_chains.txt CHECK_TOP_SCAN=$(TOP_FAST_DIR)/scan_chains.txt \

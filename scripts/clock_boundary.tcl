@@ -10,6 +10,17 @@ if {!$::env(FLAT_PROPAGATED)} {
 }
 set limit $::env(FLAT_SKEW_LIMIT)
 
+# The limit may not exceed its share of the period that is timed
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+    stop "no clock clk in $::env(FLAT_SDC), so the limit has no period to be checked against"
+}
+set share_ps [expr {$::env(FLAT_SKEW_SHARE) * [get_property $clock period]}]
+if {$limit > $share_ps + 0.005} {
+    stop [format "the limit of %s ps exceeds %.2f ps, %g%% of the clk period" \
+              $limit $share_ps [expr {100.0 * $::env(FLAT_SKEW_SHARE)}]]
+}
+
 # ------------------------------------------------------------------
 # Register clock pins
 # ------------------------------------------------------------------
