@@ -203,7 +203,12 @@ Either reset can be applied alone, and both are specified in section 5 of
 the Thornbill-CPART Interface Description. ``rst_n`` must be held low for
 at least 16 edges of ``clk``, and ``reg_rst_n`` for at least 8 edges of
 ``reg_clk`` with ``clk`` running. At power-up both resets must be applied
-with both clocks running.
+with both clocks running, and ``reg_rst_n`` must be sampled low no later
+than edge L - 1 of ``rst_n``, where edge L is the last ``clk`` edge at
+which ``rst_n`` is sampled low. Only ``reg_rst_n`` clears a register
+request that the engine holds from power-up, which would otherwise be
+performed after the core reset. Both resets held low from power-up meet
+this.
 
 4 Port Timing
 =============

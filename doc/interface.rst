@@ -164,12 +164,14 @@ Kind                ``B``
 0 dictionary load   ``max(1, ceil(count / 4))``
 1, 2 data           ``max(1, ceil(count * w / 256))``
 3 flush             1
+4 to 7 reserved     none, never sets ``STATUS.length_error``
 ==================  =======================================
 
 A page always ends on the beat that carries ``col_last``. If that beat is
 not beat ``B - 1``, ``STATUS.length_error`` is set. Values or entries that
 lie beyond ``count`` are dropped, and values or entries that ``count``
-promises beyond the last beat are not produced. The next page starts
+promises beyond the last beat are not produced. A value that the last
+beat holds only in part is not produced either. The next page starts
 normally.
 
 2.3 Dictionary load (kind 0)
@@ -181,7 +183,8 @@ has ended, the dictionary size becomes ``min(512, first + n)``, where
 ``n`` is the number of entries that the page carried. A page of ``b``
 beats carries ``n = min(count, 4*b)`` entries, so a page that ends early
 sets the size just past its last entry, and a page that runs on past
-``count`` sets ``min(512, first + count)``. Every load page sets the
+``count`` sets ``min(512, first + count)``. ``first + i`` and ``first + n``
+are exact sums, not taken modulo 2\ :sup:`32`. Every load page sets the
 size, also to less than it was. Entries that a page does not write keep
 their earlier values. An entry that has never been written holds an
 undefined value. After a core reset the dictionary size is 0
@@ -258,8 +261,8 @@ A closing line has ``line_bits`` below 512, and the bits at and above
 each row numbered west to east) and ``line_part`` the partition. Lines of
 one tile and partition leave in the order in which they were filled.
 Lines of different tiles or partitions may leave in any order. When
-several tiles have lines ready in the same cycle, the lines leave one per
-cycle and each leaves exactly once.
+several tiles have lines ready in the same cycle, the lines leave one at a
+time and each leaves exactly once, with idle cycles between them allowed.
 
 A data page goes whole to one tile. Which tile takes a page depends on
 timing and is not specified. Within one tile, pages are taken in stream
@@ -389,6 +392,10 @@ taken. It then carries no configuration beat, and if no later page of
 kind 0 to 3 follows, the flag stays set. The flag therefore tells a host
 that the values have reached the tiles, not which page carried them.
 
+The error flags of a page are set, and a configuration beat ahead of it
+has been sent, by the time every closing line of a later flush has been
+sent.
+
 4.5 REVISION
 ------------
 
@@ -440,8 +447,9 @@ first edge at which it is sampled low, and edge L the last.
   L + 4. The page flag is clear, so beats are then accepted and discarded
   until a beat with ``col_first``, and each of them sets
   ``STATUS.frame_error``. A source that continues an interrupted page loses
-  only the rest of that page. ``line_ready`` is ignored until the first
-  line of a page accepted after the reset.
+  the rest of that page, except that a remaining beat with ``col_first``
+  starts a page from its own ``col_desc`` (section 1.1). ``line_ready`` is
+  ignored until the first line of a page accepted after the reset.
 - The configuration, status and counters return to their reset values, and
   the dictionary size becomes 0. Dictionary entries are not cleared, but
   an entry written by a load page that was still in progress in any tile at
@@ -477,7 +485,11 @@ sampled low.
 - A transfer that the host started before edge 0 has taken effect once
   or not at all when the reset ends, and one whose ``reg_ack`` rose has
   taken effect. A ``reg_req`` that stays high through the reset is taken as
-  a new request after it, so its access can take effect twice.
+  a new request after it, so its access can take effect twice. The held
+  request is performed with the ``reg_write``, ``reg_addr`` and
+  ``reg_wdata`` on the port at the edge at which it is taken, so a host
+  that holds ``reg_req`` through the reset keeps them as in step 1 of
+  section 1.3.
 - The port is idle when the reset ends. A request sampled at the first
   edge at which ``reg_rst_n`` is high is taken at that edge and acknowledged
   within 8 ``reg_clk`` cycles.
@@ -499,24 +511,36 @@ the repeated access are taken for those of the new one.
 5.3 Both resets
 ---------------
 
-The two resets may be applied together or overlap in any way. The port
-returns to the idle state once both have been held for their minimum
-lengths. A register access that waits for the end of a core reset may be
-dropped by a register port reset (section 5.2). At power-up both resets
-must be applied with both clocks running, because only ``reg_rst_n``
-brings the register port to its idle state. The ``clk`` side of the port
-has no reset of its own, so that a core reset never cuts an access in
-flight. It returns to idle once the request that ``reg_rst_n`` clears has
-crossed its synchronizers, and these need ``clk``.
+After power-up, the two resets may be applied together or overlap in any
+way. The port returns to the idle state once both have been held for
+their minimum lengths. A register access that waits for the end of a core
+reset may be dropped by a register port reset (section 5.2).
+
+At power-up both resets must be applied with both clocks running, and
+``reg_rst_n`` must be sampled low at a ``reg_clk`` edge no later than edge
+L - 1 of ``rst_n`` (section 5.1), because only ``reg_rst_n`` clears a
+request that the register port holds from power-up. Both resets held low
+from power-up meet this. The ``clk`` side of the port has no reset of its
+own, so that a core reset never cuts an access in flight. A request that
+it holds from power-up waits through the core reset and is performed at
+edge L + 3 with the address and data that the port held, like any access
+that waits (section 5.1). The ``clk`` side drops the request two edges
+after the first stage of its two-flop synchronizer captures it low, so a
+request cleared by edge L - 1 is dropped at edge L + 2, and the first
+stage has one ``clk`` cycle to settle.
 
 6 Performance
 =============
 
 With ``line_ready`` held high, the engine takes one value per tile per
-cycle, eight values per cycle in all, on data pages of 1 to 8 beats. A
-page of more than 10 beats is legal. It waits for an empty tile and holds
-the column stream while that tile drains, because a page is steered whole
-and a tile buffers at most 10 beats.
+cycle, eight values per cycle in all, on data pages of 1 to 8 beats with
+records of up to 32 bits. Wider records can hold a tile while its packing
+buffer reads lines out, and the testbench measures 7.75 values per cycle
+for 48-bit records whose keys rotate through the partitions, on 8-beat
+pages of 32-bit values (Run 032). A page of more than 10 beats is legal.
+It waits for an empty tile and holds the column stream while that tile
+drains, because a page is steered whole and a tile buffers at most 10
+beats.
 
 7 Earlier Releases
 ==================

@@ -338,8 +338,12 @@ and either raises ``length_error``.
 6.2 Tile Ports
 --------------
 
-Every output of the tile is driven by a register, and every input is
-registered before any logic. The ports are given in the following table.
+Every output of the tile is driven by a register. ``page_data`` goes
+straight into the FIFO entries, and the other page inputs pass only the
+FIFO's write control and head select before a register. ``line_ready`` is
+used in the cycle in which it arrives, and ``rst_n`` is registered once
+and also clears ``line_valid`` directly. The ports are given in the
+following table.
 
 ====================  =====  =====  ==============================================
 Port                  Dir    Width  Function
@@ -356,13 +360,23 @@ Port                  Dir    Width  Function
 ``page_data``         in     256    beat data
 ``page_credit``       out    1      one pulse for each beat popped
 ``line_valid``        out    1      line valid
-``line_ready``        in     1      line taken, from a merge stage register
+``line_ready``        in     1      from a merge stage register; a line transfers
+                                    at an edge where ``line_valid`` and
+                                    ``line_ready`` are both high, ``line_ready``
+                                    may be high in any cycle, and the line and
+                                    its tags stay steady until it transfers
 ``line_part``         out    5      partition of the line
 ``line_bits``         out    10     valid bits of the line
 ``line_data``         out    512    line data
 ``code_error``        out    1      one-cycle pulse, code out of range
 ``length_error``      out    1      one-cycle pulse, page length mismatch
 ====================  =====  =====  ==============================================
+
+The tile's ``rst_n`` must be low for at least 16 edges, which the core
+reset gives it. A page beat may be sampled from the edge after the first
+edge at which ``rst_n`` is sampled high. After reset the tile uses
+``code_bits`` 16, ``row_bits`` 16 and the seed 0xFFFF_FFFF until a
+configuration beat arrives.
 
 6.3 Packer
 ----------
