@@ -86,9 +86,12 @@ this run's reports (both designs rebuilt here)::
     flat (own check)  setup +3.6 ps, hold +3.6 ps, both on column inputs
     IR drop           tile 0.31%, 0.33%; top 1.70%, 1.86%; sum 2.19% of 3%
     port skew         tile 8.8 ps, top 25.2 ps (the early column gate), limit 41.65 ps
-    boundary clocks   29.5 ps worst at SS against 45 ps
+    boundary clocks   29.5 ps worst at SS, within 41.65 ps (5% of 833 ps)
     power TT          tile 31.90 mW, top with tiles 277.2 mW (release 1.3: 30.40, 262.3)
     SLVT share        tile 2.9%, top 10.6%
+
+This run's own check took the boundary limit as 45 ps. Run 033 ran it
+again at 41.65 ps on the same layouts, with the same worst register.
 
 Not run here: ``make views``, whose grade part (the top's views and the
 stand-alone SDCs of both levels) was run in the main build on the same

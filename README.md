@@ -53,7 +53,7 @@ Release History.
 | Leakage share of that power | reported | 1.85% | 1.74% | 1.83% | 1.71% |
 | SLVT share of cells (own check) | <= 32% per level | 0.8% | 7.9% | 2.9% | 10.6% |
 | Port-register clock skew | within 5% of the period of the mean | 6.4 ps | 12.0 ps | 8.8 ps | 25.2 ps |
-| Tile boundary clock arrival (own check) | within 45 ps of the mean |  | 17.6 ps |  | 29.5 ps |
+| Tile boundary clock arrival (own check) | within 45 / 41.65 ps of the mean |  | 17.6 ps |  | 29.5 ps |
 | Clock slew at `TT` | <= 60 ps | 29.7 ps | 37.7 ps | 31.1 ps | 34.0 ps |
 | Die area (goal) | tile <= 13,710 um2, top <= 154,914 um2 | 13,710 um2 | 154,914 um2 | 13,710 um2 | 154,914 um2 |
 | Placed cells | tile plan 24,000, top plan 16,000 | 25,827 | 34,385 | 24,292 | 33,061 |
@@ -90,13 +90,19 @@ with G1 to G4, the reference model and the testbench, both levels of the
 1.1 GHz design with the kit update ECO, the functional ECO of release 1.2,
 the spare bases and the metal-only ECO of release 1.3, and release 1.4:
 the what-if at 833 ps (Run 030), the layout and closure of the 1.2 GHz
-grade (Run 031) and its clean sign-off (Run 032). `make views` collects
+grade (Run 031) and its clean sign-off (Run 032), and, after the release,
+the grade's own boundary clock limit of 41.65 ps and the port behaviours
+that the Interface Description and the Engine Specification left to be
+guessed (Run 033). `make views` collects
 the grade's views under `build/views/fast/`; its grade part, the top's
 views and the stand-alone SDCs of both levels, was run and checked on the
 same layouts, and the whole target was not run for this release.
 
 Open: the weaknesses below. The figures of this README come from Run 032
-at `e11c02a`, and those of release 1.3 from Run 029 at `2313f35`.
+at `e11c02a`, and those of release 1.3 from Run 029 at `2313f35`. Run 033
+at `427a6bb` rebuilt the same layouts, passed the sign-off of the grade and
+of release 1.3's hand-off design again, and ran both designs' own checks,
+the grade's boundary clock check at 41.65 ps.
 
 CI (`make ci`) passed 16 of 16 steps in 11.6 minutes in a clean clone at
 `af188a3`, whose layout sources are the release commit's.
@@ -108,6 +114,7 @@ Known weaknesses, each in full in the Release History, section 6:
 - The `page_valid` trunk rule of review G2 holds in the clock tree stage's repair only (6.23).
 - The spare delay is measured in the grade's tile for one register, partly on M5, and not at its top (6.24).
 - A top slot was held by hand for twenty minutes of the release run (6.25).
+- The rate of records wider than 32 bits is measured for one case, and the power-up order of the resets by a probe that is not kept (6.26, 6.27).
 - Release 1.3's spare delay is not a bound, and paths below it are not repairable in metal (6.16).
 - Hold buffers remain, and the kit update ECO pads narrow hold ends (6.1, 6.2).
 - The configuration beat is not seen at the ports, and no mutant falls on its dispatch term; top mutants 15, 22 and 106 survive (6.17, 6.18, 6.8).
