@@ -51,13 +51,14 @@ Run   Subject                            Stage reached     WNS (ps)   TNS (ps)  
 030   What-if of release 1.3 at 833 ps   reports           -61.3      -26977.8  +7.2       \-             \-     957 flat endpoints miss
 031   Layout of the 1.2 GHz grade        partial sign-off  +0.7       0         +1.0       \-             0      14 top trials, tile PASS
 032   Clean make signoff, release 1.4    sign-off          +0.7       0         +1.0       \-             0      eleven configurations PASS
+033   Grade's boundary limit, probes     sign-off          +0.7       0         +1.0       \-             0      five configurations PASS
 ====  =================================  ================  =========  ========  =========  =============  =====  =====================
 
 Overflow marked "derated" counts wires against the router's capacity
 after its stock 25% derate. In both such runs the detailed router closed
 with no violation. Run 009's slack is the flat register-to-register
 timing across the hierarchy with both levels' extracted parasitics.
-Runs 010 to 015, 019, 022, 025, 027, 029 and 032 give the sign-off command's figures, from the whole runs
+Runs 010 to 015, 019, 022, 025, 027, 029, 032 and 033 give the sign-off command's figures, from the whole runs
 on the layouts of Runs 007 and 008 and their later passes. Runs 020,
 023 and 026 measured released layouts and changed nothing. Run 027's
 figures are the tile spare base's, and Run 028's slack is the worst
@@ -66,7 +67,7 @@ is that of the top's partial sign-off runs (slack, electrical,
 equivalence) on its kept layout. Run 030's figures are the flat what-if
 of release 1.3's hand-off at 833 ps, and Run 031's those of the 1.2 GHz
 top's last trial (slack, clocks, electrical). Run 032's figures are the
-1.2 GHz top's.
+1.2 GHz top's, and so are Run 033's.
 Run 008's figures are those of its last pass, on the tile
 of 06:04, and Run 011 judged its earlier pass on the tile of 05:04. Its
 DRC count is the one rule outside the stock classes, all inside the

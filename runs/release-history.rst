@@ -690,6 +690,43 @@ held to M2 to M4 cannot. The top's figure is still release 1.3's
 section 17.5).
 
 
+6.25 A Slot Held by Hand in the Release Run
+-------------------------------------------
+
+In the release run of release 1.4 (Run 032), a top run's processes were
+seen at 16 GB while four tile runs went, so a process outside the call
+held the third top slot from 06:42 to 07:02 UTC, until every tile run
+had its verdict, and two top runs went at once until then. The Makefile
+after the release commit opens the third top slot only once every tile
+run has its verdict, which that call did not yet do by itself.
+
+6.26 Rate of Records Wider Than 32 Bits
+---------------------------------------
+
+The testbench measures the rate of records wider than 32 bits for one
+case, 48-bit records whose keys rotate through the partitions, as 7.75
+values per cycle. It counts the record bits that leave over a window of
+200 pages, so lines that are partly filled at the window's ends bias the
+figure. A probe on a scratch copy of the testbench, which the project
+does not keep (Run 033), counted the records entering the packers. It
+found 8.00 values per cycle at the widths from 33 to 45 bits that it ran,
+7.76 with every 48-bit key in one partition, and down to 7.58 over the
+first 50 pages after a reset with rotating keys (Interface Description,
+section 6).
+
+6.27 Power-Up Order of the Resets
+---------------------------------
+
+A request that the register port holds from power-up is cleared only by
+``reg_rst_n``, which must be sampled low no later than edge L - 1 of
+``rst_n`` (Interface Description, section 5.3). The engine does not check
+the order, and the testbench starts from a known state. A probe on the
+RTL with a scratch testbench, which the project does not keep (Run 033),
+showed the stray access at edge L + 3 for every phase of ``reg_clk`` when
+``reg_rst_n`` was first sampled low at edge L or later, and none when it
+was sampled earlier. The simulation has no model of metastability, which
+the rule's extra edge covers.
+
 7 Results of Release 1.3
 ========================
 
@@ -874,16 +911,6 @@ specification's 3 mW, so those figures are estimates.
      - PASS
      - PASS
 
-6.25 A Slot Held by Hand in the Release Run
--------------------------------------------
-
-In the release run of release 1.4 (Run 032), a top run's processes were
-seen at 16 GB while four tile runs went, so a process outside the call
-held the third top slot from 06:42 to 07:02 UTC, until every tile run
-had its verdict, and two top runs went at once until then. The Makefile
-after the release commit opens the third top slot only once every tile
-run has its verdict, which that call did not yet do by itself.
-
 8 Release 1.4
 =============
 
@@ -893,8 +920,9 @@ designs and gave SIGNOFF PASS at all eleven configurations in that one
 call, and every own check passed on the six designs. The nine final DEFs
 of releases 1.1 to 1.3 came out byte for byte, and the grade's two DEFs
 equal those of the last trial of Run 031. The commits after it change
-documents, records, CI and the Makefile's slot rule, none of the grade's
-layouts.
+documents, records, CI, the Makefile's slot rule and the grade's tile
+boundary clock limit, none of the grade's layouts. Run 033 ran the
+grade's own checks again with that limit, and they passed.
 
 The release's own targets are given in the following table (Runs 030 to
 032). The grade's figures against release 1.3's hand-off design are in
