@@ -104,8 +104,8 @@ at `427a6bb` rebuilt the same layouts, passed the sign-off of the grade and
 of release 1.3's hand-off design again, and ran both designs' own checks,
 the grade's boundary clock check at 41.65 ps.
 
-CI (`make ci`) passed 16 of 16 steps in 11.6 minutes in a clean clone at
-`af188a3`, whose layout sources are the release commit's.
+CI (`make ci`) passed 16 of 16 steps in 13.2 minutes in a clean clone at
+`35cffaf`, whose layout sources are the release commit's.
 
 Known weaknesses, each in full in the Release History, section 6:
 
